@@ -1,0 +1,145 @@
+====================================
+Vierzon-MSP ports and registers
+====================================
+
+.. sectnum::
+
+This document gives what is seen at the ports and registers of Vierzon-MSP,
+fully enough to verify the block from outside. Field formats, the register
+table and the frame phase rules are in the specification (Vierzon-MSP muon
+sector processor core, sections 3 and 7) and are not repeated here.
+
+Station links
+=============
+
+A link presents one beat a core cycle, sampled at the rising edge of ``clk``
+that ends the cycle. Beat 0 carries ``stN_frame`` high. The receivers accept a
+crossing in a cycle of frame phase 0 while ``CTRL.RUN`` is set and they are not
+realigning. The links are never stalled.
+
+Before ``CTRL.RUN`` is set, a link stream that is already running aligns the
+frame phase at its first marker. A user starts traffic by sending frames,
+then setting RUN, and the first crossing accepted is the first whose beat 0
+follows the RUN write by at least one core cycle.
+
+Muon output
+===========
+
+Each accepted crossing gives four words on four consecutive cycles, 25 to 28
+cycles after its beat 0, with ``mu_valid`` high on all four and ``mu_first``
+on the first. At one crossing every four cycles ``mu_valid`` stays high. The
+output has no ready signal and cannot be stalled.
+
+AXI4-Lite port
+==============
+
+Transfers
+---------
+
+The port is timed on ``clk_axi``. A neighbour on the core clock finds the
+``clk_axi`` rising edges as the ``clk`` edges that end a cycle with
+``s_axi_phase`` high, and presents and samples the AXI signals at those edges
+only.
+
+The slave handles one transaction at a time. A write is taken when AWVALID
+and WVALID are both high: AWREADY and WREADY are then high together for one
+``clk_axi`` cycle. A read is taken by ARREADY high for one cycle. The response
+(BVALID or RVALID) follows within 8 ``clk_axi`` cycles and is held until BREADY
+or RREADY. No new address is taken until the response has been accepted.
+RDATA is 0 whenever RRESP is not OKAY.
+
+Responses
+---------
+
+The response codes are given in the following table.
+
+===========  ========================================================
+Response     Given for
+===========  ========================================================
+OKAY (0)     every access that the register table and access rules allow
+SLVERR (2)   a write to a read-only register, a refused RUN or
+             TBL_LOADED write, a table access while not idle or during
+             MBIST, a read of the broadcast alias
+DECERR (3)   an address that holds no register or table
+===========  ========================================================
+
+Collisions
+==========
+
+Where two requests can meet on one address or resource, the outcome is given
+in the following table. An order marked free is not promised, and software
+must not depend on it.
+
+======================================================  =====================================================================
+Case                                                    Outcome
+======================================================  =====================================================================
+AXI write and read offered in one ``clk_axi`` cycle,    The write is taken first and the read follows it, so the read
+to the same register                                    returns the written value.
+AWVALID without WVALID, or the reverse                  Nothing is taken until both are high.
+AXI table access, MBIST and slot reads on one SRAM      They never meet. Slot reads happen only for accepted crossings,
+                                                        which make the block busy. A table access is refused (SLVERR)
+                                                        unless the block is idle and no MBIST runs. An MBIST start is
+                                                        refused unless the block is idle and no table access is in
+                                                        progress.
+``CTRL.RUN`` cleared with crossings in flight           The crossings accepted before the next phase 0 complete with all
+                                                        their words. None is accepted after it. STATUS.IDLE rises once
+                                                        the last word has left. A table access before that returns
+                                                        SLVERR.
+``CTRL.RUN`` set again before the block is idle         The write is taken when TBL_VALID is set and no MBIST runs, and
+                                                        crossings are accepted again from the next phase 0.
+MBIST start while running, or while crossings are in   Refused. The start is acknowledged, STATUS.MBIST_REFUSED and
+flight                                                  MBIST_STATUS.REFUSED set, and the tables are untouched.
+MBIST start while MBIST runs                            Refused in the same way. The running MBIST continues and sets
+                                                        DONE at its end, while REFUSED stays set until the next accepted
+                                                        start.
+MBIST start and an AXI access decided in the same core  The AXI access is decided first. A RUN write that it takes makes
+cycle                                                   the start see a busy block and be refused.
+Table access during MBIST                               SLVERR, read data 0.
+Write of 1 to ``CTRL.RUN`` during MBIST, or after it    SLVERR, RUN stays clear.
+before TBL_LOADED
+``LINK_ERR`` write of 1 in the cycle in which the same  The bit stays set.
+cause occurs again
+``ERR_CNTn`` write in the cycle in which its link       The counter becomes 1.
+counts an error
+Configuration write (COEF, ETA_WIN, SEED_EN,            Taken at once. A crossing in flight may use the old or the new
+LINK_MASK) while crossings are accepted                 value for any of its steps (free).
+MBIST_CTRL Update-DR while a start request or its       Ignored.
+acknowledge is pending
+GROUP_SELECT bits above ``N_GROUPS``                    Ignored. A select with no existing group set runs on every group.
+``rst_n`` during a TAP scan of MBIST_CTRL               Update-DR while CORE_RESET is set is ignored. An update after the
+                                                        flag has cleared is taken normally.
+``rst_n`` during a TAP scan of MBIST_STATUS             Capture-DR while CORE_RESET is set loads zeros with CORE_RESET
+                                                        (bit 3) set.
+``rst_n`` while a start request is pending              The request clears. After the reset the core needs the request
+                                                        low before it takes a new one, so the old request never starts
+                                                        MBIST.
+``rst_n`` during an AXI transaction                     The transaction is dropped without a response. The master starts
+                                                        again after the reset.
+``rst_n`` during a table write                          The word may or may not be written (free). TBL_VALID clears
+                                                        anyway.
+``rst_n`` during MBIST                                  MBIST stops, DONE and BUSY read 0, and the tables must be loaded
+                                                        again.
+``trst_n`` during a TAP scan                            The scan is lost and the TAP is in Test-Logic-Reset.
+``trst_n`` during MBIST                                 MBIST runs to its end. DONE and the fail map can be read from
+                                                        the TAP after the reset and over AXI.
+Off-phase markers on a minority of unmasked links       The links concerned fail the marker check. The phase does not
+                                                        move.
+======================================================  =====================================================================
+
+Resets at the ports
+===================
+
+The behaviour of each port around a reset is given in the following table.
+
+==============  ==================================================================================
+Port            While in reset and after
+==============  ==================================================================================
+Station links   Ignored while the core is in reset. After it, RUN is clear until software sets it.
+Muon output     ``mu_valid``, ``mu_first`` and ``mu_data`` are low from the assertion of ``rst_n``.
+AXI             Every ready and valid output is low from the assertion of ``rst_n`` until the AXI
+                logic leaves reset, two ``clk`` edges and then two ``clk_axi`` edges after ``rst_n``
+                rises. An access offered in the first ``clk_axi`` cycle after that is taken.
+``s_axi_phase`` Low in reset and in the first core cycle after the core reset ends, then toggling.
+TAP             ``tdo`` is low while ``trst_n`` is low. An instruction scan in the first ``tck``
+                cycle after ``trst_n`` rises is taken.
+==============  ==================================================================================

@@ -1,0 +1,621 @@
+=====================================
+Vierzon-MSP muon sector processor core
+=====================================
+
+.. sectnum::
+
+Overview
+========
+
+Vierzon-MSP is the processing core of the muon sector processor for one
+30-degree endcap sector of the Level-1 muon trigger. It receives one frame per
+bunch crossing on each of four station links, builds up to ``N_UNITS`` track
+candidates per crossing, removes duplicates, and sends the four best muons to
+the output serializer. A crossing arrives every four core cycles and every one
+is accepted, with no back-pressure. The latency from the first station word of
+a crossing to its last muon word is fixed at 28 core cycles.
+
+The block is implemented in IHP SG13G2 and placed flat. It contains
+``N_UNITS`` track units in groups of four, each group sharing five 256x32
+SRAMs (RM_IHPSG13_1P_256x32_c2_bm_bist). ``N_UNITS`` is 12 in this design,
+so the block holds three groups and fifteen SRAMs.
+
+The main figures are given in the following table.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Core clock ``clk``             160 MHz (6.25 ns)
+AXI clock ``clk_axi``          80 MHz, ``clk`` divided by 2, synchronous
+Test clock ``tck``             20 MHz (50 ns), asynchronous
+Crossing rate                  one every 4 core cycles
+Latency                        28 core cycles (limit 40)
+Track units                    ``N_UNITS`` = 12, ``N_GROUPS`` = 3
+SRAMs                          15 x 256x32, five per group
+Muon output                    four 32-bit words per crossing
+=============================  ==============================================
+
+Ports
+=====
+
+The ports are listed by interface in the following table. Budgets count from
+the mean clock arrival at the block's registers.
+
+=================  =====================================  =====  =========  ======================
+Interface          Ports                                  Edge   Clock      Budget
+=================  =====================================  =====  =========  ======================
+Station links      ``stN_data[63:0]``, ``stN_frame``,     west   ``clk``    input 2.8 ns
+                   N = 1 to 4
+Muon output        ``mu_data[31:0]``, ``mu_valid``,       east   ``clk``    output 2.5 ns
+                   ``mu_first``
+AXI4-Lite slave    ``s_axi_*`` (see below)                south  ``clk_axi`` 6.0 ns in and out
+AXI clock phase    ``s_axi_phase``                        south  ``clk``    output 2.5 ns
+Clock and reset    ``clk``, ``rst_n``                     south  none       ``rst_n`` asynchronous
+JTAG TAP           ``tck``, ``tms``, ``tdi``, ``trst_n``,  south  ``tck``    20 ns in and out
+                   ``tdo``
+Scan               ``test_mode``, ``scan_en``,            south  ``clk``    20 ns in and out
+                   ``scan_in[31:0]``, ``scan_out[31:0]``
+=================  =====================================  =====  =========  ======================
+
+The AXI4-Lite ports are given in the following table. Addresses are 16-bit
+byte addresses and there are no AxPROT ports.
+
+=====================  ====  ==========  =====================================
+Port                   Dir   Width       Use
+=====================  ====  ==========  =====================================
+``s_axi_awaddr``       in    16          write address
+``s_axi_awvalid``      in    1
+``s_axi_awready``      out   1
+``s_axi_wdata``        in    32
+``s_axi_wstrb``        in    4           byte enables
+``s_axi_wvalid``       in    1
+``s_axi_wready``       out   1
+``s_axi_bresp``        out   2           OKAY 0, SLVERR 2, DECERR 3
+``s_axi_bvalid``       out   1
+``s_axi_bready``       in    1
+``s_axi_araddr``       in    16          read address
+``s_axi_arvalid``      in    1
+``s_axi_arready``      out   1
+``s_axi_rdata``        out   32          0 unless RRESP is OKAY
+``s_axi_rresp``        out   2
+``s_axi_rvalid``       out   1
+``s_axi_rready``       in    1
+=====================  ====  ==========  =====================================
+
+``scan_out`` is held low in the RTL. The flow stitches 32 scan chains from
+``scan_in[i]`` to ``scan_out[i]`` (section 12).
+
+Station link frames
+===================
+
+Beats
+-----
+
+Each link carries one 256-bit frame per crossing as four 64-bit beats on four
+consecutive core cycles. ``stN_frame`` is high with beat 0 and low with beats
+1 to 3. Beat b carries word 2b in bits 31:0 and word 2b+1 in bits 63:32. Word 0
+is the header, words 1 to 6 are segments 0 to 5, and word 7 is the trailer.
+
+Words
+-----
+
+The word formats are given in the following table.
+
+=========  =========  =======================================================
+Word       Bits       Field
+=========  =========  =======================================================
+Header     31:28      code, 0xC
+           27:26      station number minus 1 (link N carries N - 1)
+           25:23      segment count, 0 to 6
+           22:12      reserved, 0
+           11:0       crossing number
+Segment    31         valid
+           30:27      quality, unsigned
+           26:20      eta, unsigned 7 bits
+           19:12      bend, signed 8 bits
+           11:0       phi, unsigned 12 bits
+Trailer    31:28      code, 0xE
+           27:26      station number minus 1
+           25:12      reserved, 0
+           11:0       crossing number, equal to the header's
+=========  =========  =======================================================
+
+Segment i (0 to 5) of a link is valid when i is below the segment count and
+its valid bit is set. Other segments are ignored.
+
+Frame phase
+-----------
+
+A two-bit frame phase counter, shared by the four link receivers, counts every
+core cycle. A crossing starts in a cycle of phase 0, and its beat b is at the
+pins in the cycle of phase b. A marker is a cycle in which ``stN_frame`` is
+high. A marker in a cycle of phase other than 0 is off-phase.
+
+In any cycle, the off-phase markers form a majority when more than half of the
+unmasked links show a marker in that cycle and its phase is not 0. The phase
+counter moves by the following rules.
+
+1. While no crossing is accepted and none is in flight, a majority of
+   off-phase markers restarts the counter at once: that cycle becomes phase
+   0. This holds while ``CTRL.RUN`` is clear, so a link stream that is
+   running when RUN is set is already in phase.
+2. While crossings are accepted, the receivers count majorities of off-phase
+   markers at one phase p. A majority at another off phase restarts the count
+   at 1 with that phase, and a majority of markers at phase 0 clears it.
+   When the count reaches 4, the receivers stop accepting crossings and set
+   ``STATUS.REALIGN``. The crossings in flight complete normally. Once the
+   pipeline is empty, the next majority of off-phase markers at phase p
+   restarts the counter so that its cycle is phase 0, ``STATUS.REALIGN``
+   clears, ``LINK_ERR.PHASE_MOVED`` is set, and crossings are accepted again
+   from that cycle if ``CTRL.RUN`` is set.
+
+While the receivers realign, frames are not checked and error counters do not
+count. Before the fourth majority, every link whose marker is off-phase fails
+the marker check, as below.
+
+Checks
+------
+
+A crossing is accepted when ``CTRL.RUN``, as seen by the link receivers in its
+cycle of phase 0, is set and the receivers are not realigning. Every accepted
+crossing produces four muon words, whatever its links hold.
+
+For each accepted crossing, every unmasked link is checked in the order of the
+following table. The first check that fails makes the link empty for that
+crossing (no valid segments), sets its sticky bit in ``LINK_ERR`` and adds one
+to its error counter. Later checks are not made for that link. A masked link
+(``LINK_MASK``) is empty and is neither checked nor counted.
+
+======  =========  ===========================================================
+Order   Check      Fails when
+======  =========  ===========================================================
+1       marker     ``stN_frame`` is low at phase 0, or high at phase 1, 2 or 3
+                   of the crossing
+2       header     code is not 0xC, the station field is not N - 1, the count
+                   is above 6, or a reserved bit is set
+3       trailer    code is not 0xE, the station field is not N - 1, a reserved
+                   bit is set, or the crossing number differs from the header's
+4       crossing   the crossing number differs from the reference
+======  =========  ===========================================================
+
+The reference is the crossing number of the lowest-numbered unmasked link that
+passes checks 1 to 3. A link never mixes data of two crossings.
+
+Data flow
+=========
+
+Units
+-----
+
+The units are listed in data-flow order in the following table.
+
+=====================  =========  =============================================
+Unit                   Copies     Function
+=====================  =========  =============================================
+``msp_link_rx``        4          pin registers, frame assembly and checks
+``msp_seed_sel``       1          seed enable map, ranking of the 18 segments
+                                  of stations 1 to 3, one seed a unit
+``msp_bcast``          N_GROUPS   register copy of the 24 segments and the
+                                  group's four seeds
+``msp_track_unit``     N_UNITS    seed and segment capture, window request,
+                                  extrapolation, 18 window compares, best
+                                  match per station, angle differences,
+                                  momentum requests, candidate
+``msp_table_group``    N_GROUPS   five SRAM wrappers, slot address muxes,
+                                  read-data capture, AXI and BIST access
+``msp_sort``           1          duplicate removal, ranking, best four,
+                                  output words
+``msp_axi_csr``        1          AXI4-Lite slave, registers, table access,
+                                  access arbiter
+``msp_tap``            1          IEEE 1149.1 TAP
+``msp_mbist``          1          March C- sequencer
+``msp_clk_rst``        1          ``clk_axi`` gate, reset synchronizers, test
+                                  controls
+=====================  =========  =============================================
+
+SRAMs, clock gates and synchronizers stand behind the wrappers
+``msp_sram_256x32``, ``msp_clock_gate`` (``sg13g2_slgcp_1``) and ``msp_sync``.
+
+Seed selection
+--------------
+
+The seed candidates are the valid segments of stations 1 to 3 (18 at most)
+whose bit in the seed enable map is set. The map holds 64 bits for each seed
+station, indexed by the bin {bend[7:5], eta[6:4]}, which is also the low six
+bits of the window table address.
+
+The candidates are ranked by quality (higher first), then by station (lower
+first), then by segment index (lower first). Unit u (0 to N_UNITS - 1) takes
+the candidate of rank u as its seed. A unit without a seed makes no candidate
+for the crossing. Unit u belongs to group u / 4 and is unit k = u mod 4 of its
+group.
+
+Window match
+------------
+
+A seed from station s reads the window table of its group at address
+{s - 1, bend[7:5], eta[6:4]}. The window word is given in the following table.
+The other stations of s are the three of stations 1 to 4 other than s, in
+ascending order.
+
+======  ===========  ==========================================================
+Bits    Field        Use
+======  ===========  ==========================================================
+9:0     HW0          phi half-width for the first other station
+19:10   HW1          phi half-width for the second other station
+29:20   HW2          phi half-width for the third other station
+30      ETA_SEL      0 uses ``ETA_WIN.WIN0``, 1 uses ``ETA_WIN.WIN1``
+31      NEED3        the track needs matches in all three other stations
+======  ===========  ==========================================================
+
+For each other station t, the unit predicts phi as
+
+    pred = phi_s + ((bend x c(s,t)) >>> 4)
+
+where c(s,t) is the signed 8-bit coefficient of the pair from ``COEF_Ss``,
+the product is signed 16 bits, ``>>>`` is an arithmetic shift, and the sum is
+taken without wrap as a signed value. A segment of station t matches when it
+is valid, |phi - pred| is at most the half-width for t, and
+|eta - eta_s| is at most the selected eta window. Among the matching segments
+of station t, the unit keeps the one with the smallest |phi - pred|, and the
+lower index on a tie.
+
+A track is made when at least two of the other stations match (all three
+when NEED3 is set). Its stations are the seed's and the matched ones.
+
+Momentum assignment
+-------------------
+
+The four momentum tables M0 to M3 belong to the patterns in the following
+table.
+
+=======  ========  ==========
+Table    Pattern   Stations
+=======  ========  ==========
+M0       p0        1, 2, 3
+M1       p1        1, 2, 4
+M2       p2        1, 3, 4
+M3       p3        2, 3, 4
+=======  ========  ==========
+
+The unit reads every table whose three stations the track has, so a track with
+all four stations reads all four. For pattern (a, b, c) the phi of each
+station is the seed's phi for the seed station and the matched segment's phi
+for the others, and
+
+    d1 = phi_b - phi_a,  d2 = phi_c - phi_b  (signed 13 bits)
+    q1 = d1 >>> 3 saturated to -16..15 (5 bits)
+    q2 = d2 >>> 4 saturated to -8..7 (4 bits)
+    index = {q1, q2} (9 bits), address = index[8:1], half = index[0]
+
+Half 0 is word bits 15:0 and half 1 is bits 31:16. An entry holds pT in bits
+15:7, charge in bit 6 and quality in bits 5:2. Bits 1:0 are ignored. Of the
+entries read, the unit keeps the one of highest quality, the lower pattern on
+a tie. The candidate is valid when a track was made and that quality is above
+0.
+
+A candidate carries pT, charge, quality, phi (seed phi[11:2]), eta (seed eta)
+and, for each station 1 to 4, the index of the segment that it uses (the seed
+for the seed station), or none.
+
+Duplicate removal and output
+----------------------------
+
+Two candidates share a segment when they use the same segment index in the
+same station. The rank key of a candidate is {quality, pT, lower unit index}:
+candidate i beats j when its quality is higher, or equal with higher pT, or
+both equal and i < j.
+
+The sort chooses the output words in four rounds. In each round it takes the
+best remaining valid candidate, sends it, and removes it and every remaining
+candidate that shares a segment with it. A candidate that is removed never
+removes another. When no candidate remains, the round sends a null word.
+
+A muon word is given in the following table.
+
+======  ==========================================
+Bits    Field
+======  ==========================================
+31:23   pT
+22      charge
+21:18   quality
+17:8    phi
+7:1     eta
+0       odd parity over bits 31:1
+======  ==========================================
+
+Parity makes the number of ones in the word odd. The null word is
+0x0000_0001. The four words of a crossing leave on four consecutive cycles,
+best first, with ``mu_valid`` high on all four and ``mu_first`` high on the
+first. ``mu_data`` is 0 and ``mu_first`` is low whenever ``mu_valid`` is low.
+
+Pipeline and latency
+====================
+
+Unit k of a group runs k cycles behind unit 0, so each unit owns one slot of
+every SRAM in its group. The schedule is given in the following table, counted
+from the cycle in which beat 0 is at the pins.
+
+================  ===========================================================
+Cycle             Step
+================  ===========================================================
+0 to 3            beats 0 to 3 at the pins, each registered at the pin
+4, 5              frame complete, checked and registered
+6, 7              seed rank and selection, copy into each group's
+                  ``msp_bcast``
+8 + k             unit k captures its seed and the fields of the 18 segments
+                  that it compares, and presents the window address
+9 + k, 10 + k     window word captured beside the SRAM, delivered to the unit
+11 + k to 14 + k  extrapolation, compares, best match, differences and
+                  addresses
+15 + k            momentum addresses presented in slot k
+16 + k, 17 + k    entries captured beside the SRAMs, delivered, entry chosen
+18 to 24          candidates registered and aligned at the sort, pairwise
+                  keys and shares, four rounds
+25 to 28          the four muon words at the pins
+================  ===========================================================
+
+``msp_bcast`` holds a crossing only in cycles 8 to 11, so each unit captures
+what it compares in its own cycle 8 + k. The window SRAM is read in cycles
+8 + k and the momentum SRAMs in cycles 15 + k, which are distinct modulo 4 for
+the four units of a group, so slot reads never collide.
+
+The latency is therefore 28 cycles on every crossing, against the limit of
+40. The spare cycles are kept for register stages on long wires.
+
+Memories
+========
+
+Each group holds five SRAMs: the window table W (``u_sram0``) and the momentum
+tables M0 to M3 (``u_sram1`` to ``u_sram4``). Each SRAM serves the four units
+of its group in fixed slots. ``A_MEN`` rises only in a used slot: the window
+table when unit k has a seed, and a momentum table when unit k's track has the
+table's pattern. ``A_DLY`` is tied to 1. ``A_BM`` follows WSTRB on AXI writes
+and is all ones for MBIST. In shift mode (``scan_en`` high) both memory
+enables are held low. ``A_CLK`` and ``A_BIST_CLK`` share the core clock net.
+
+Every ``A_DOUT`` bit goes straight to a register beside the macro, because the
+clock-to-output at the slow corner is 5.13 to 5.30 ns of the 6.25 ns period.
+
+Table contents are lost after MBIST. ``STATUS.TBL_VALID`` is cleared by
+reset and by an accepted MBIST start, and is set by writing
+``CTRL.TBL_LOADED`` once the tables hold valid data. ``CTRL.RUN`` can be set
+only while ``STATUS.TBL_VALID`` is set and no MBIST runs.
+
+Registers
+=========
+
+Address map
+-----------
+
+The AXI address space is divided as in the following table. Bits 1:0 of the
+address are ignored.
+
+===============  ===========  ================================================
+Address          Bits 15:13   Target
+===============  ===========  ================================================
+0x0000-0x1FFF    0            registers (undefined addresses: DECERR)
+0x2000-0x3FFF    1            group 0 tables
+0x4000-0x5FFF    2            group 1 tables
+0x6000-0x7FFF    3            group 2 tables
+0x8000-0x9FFF    4            group 3 tables (N_UNITS 16 only, else DECERR)
+0xA000-0xDFFF    5, 6         DECERR
+0xE000-0xFFFF    7            broadcast alias: writes every group
+===============  ===========  ================================================
+
+Within a group, bits 12:10 select the table (0 W, 1 to 4 M0 to M3, 5 to 7
+DECERR) and bits 9:2 the word.
+
+Register table
+--------------
+
+The registers are given in the following table. Writes honour WSTRB by byte.
+A write to a read-only register returns SLVERR and changes nothing. Bits not
+listed read 0 and ignore writes.
+
+=======  ===============  ====  ===========  =================================
+Offset   Name             Type  Reset        Fields
+=======  ===============  ====  ===========  =================================
+0x00     ID               RO    0x4D53010C   [31:16] 0x4D53, [15:8] version 1,
+                                             [7:0] N_UNITS
+0x04     CTRL             RW    0            [0] RUN, [8] TBL_LOADED (write 1;
+                                             reads 0)
+0x08     STATUS           RO    0x1          [0] IDLE, [1] ACCEPTING,
+                                             [2] REALIGN, [3] TBL_VALID,
+                                             [4] MBIST_BUSY, [5] MBIST_DONE,
+                                             [6] MBIST_REFUSED, [7] MBIST_FAIL
+0x0C     LINK_ERR         W1C   0            [4n+3:4n] link n+1 sticky
+                                             causes (bit 4n marker, 4n+1
+                                             header, 4n+2 trailer, 4n+3
+                                             crossing), [16] PHASE_MOVED
+0x10     LINK_MASK        RW    0            [3:0] link N masked when bit
+                                             N - 1 is set
+0x14     ETA_WIN          RW    0x7F7F       [6:0] WIN0, [14:8] WIN1
+0x18     COEF_S1          RW    0            [7:0] c(1,2), [15:8] c(1,3),
+                                             [23:16] c(1,4)
+0x1C     COEF_S2          RW    0            c(2,1), c(2,3), c(2,4)
+0x20     COEF_S3          RW    0            c(3,1), c(3,2), c(3,4)
+0x24     MBIST_FAIL_MAP   RO    0            bit 5g + n: group g SRAM n
+                                             (n = 0 W, 1 to 4 M0 to M3)
+0x28     CROSSINGS        RO    0            accepted crossings, wraps
+0x30     ERR_CNT1         WC    0            [15:0] link 1 errors,
+                                             saturating; a write clears it
+0x34     ERR_CNT2         WC    0            link 2
+0x38     ERR_CNT3         WC    0            link 3
+0x3C     ERR_CNT4         WC    0            link 4
+0x40     SEED_EN_S1_LO    RW    0xFFFFFFFF   station 1 bins 31:0
+0x44     SEED_EN_S1_HI    RW    0xFFFFFFFF   station 1 bins 63:32
+0x48     SEED_EN_S2_LO    RW    0xFFFFFFFF   station 2 bins 31:0
+0x4C     SEED_EN_S2_HI    RW    0xFFFFFFFF   station 2 bins 63:32
+0x50     SEED_EN_S3_LO    RW    0xFFFFFFFF   station 3 bins 31:0
+0x54     SEED_EN_S3_HI    RW    0xFFFFFFFF   station 3 bins 63:32
+=======  ===============  ====  ===========  =================================
+
+STATUS.IDLE is set when ``CTRL.RUN`` is clear and no accepted crossing is in
+flight. A crossing is in flight from its phase 0 cycle up to and including
+cycle 28, so IDLE can rise in cycle 29 of the last accepted crossing at the
+earliest. STATUS.ACCEPTING is set while crossings are accepted.
+STATUS.MBIST_FAIL is the OR of ``MBIST_FAIL_MAP``. ``CROSSINGS`` counts a
+crossing in its phase 0 cycle.
+
+Access rules
+------------
+
+Every AXI access is decided by one arbiter in the core clock domain, one
+access at a time. The rules are as follows.
+
+- A write of 1 to ``CTRL.RUN`` returns SLVERR and changes nothing while MBIST
+  runs or ``STATUS.TBL_VALID`` is clear. A write of 0 is always taken.
+  Clearing RUN takes effect at the next crossing boundary.
+- A write of 1 to ``CTRL.TBL_LOADED`` returns SLVERR while MBIST runs.
+- A table read or write returns SLVERR (read data 0) unless the block is idle
+  and no MBIST runs. A read of the broadcast alias returns SLVERR.
+- A write to ``COEF_S*``, ``ETA_WIN``, ``SEED_EN_*`` or ``LINK_MASK`` is taken
+  at once, also while running. The crossings then in flight may use either
+  value.
+- An MBIST start (from the TAP) is accepted when the block is idle, no MBIST
+  runs and no table access is in progress. Otherwise it is refused and
+  ``STATUS.MBIST_REFUSED`` is set.
+- When an AXI access and an MBIST start are decided in the same core cycle,
+  the AXI access is decided first and the MBIST start sees its result.
+
+Clocks
+======
+
+``clk`` drives one tree to every register and to both clock pins of every
+SRAM. ``clk_axi`` is the output of an ``msp_clock_gate`` on ``clk`` whose
+enable toggles every core cycle and whose test enable is ``scan_en``. It is a
+generated clock with edges 1, 2 and 5 of ``clk`` and belongs to the ``clk``
+domain for crossings: every path between the two is timed as a single-cycle
+path of 6.25 ns. ``tck`` clocks only the TAP.
+
+``s_axi_phase`` is a ``clk`` register in step with the divider's enable. It is
+high in the core cycle that ends at a rising edge of ``clk_axi``. In the first
+core cycle after the core reset is released it is low, and it then toggles
+every cycle. While the core is in reset it is low and ``clk_axi`` has no
+edges. A neighbour on the core clock samples AXI outputs and presents AXI
+inputs at the edges that follow cycles with ``s_axi_phase`` high.
+
+Resets
+======
+
+Domains
+-------
+
+``rst_n`` resets the core and AXI logic. It is asserted asynchronously and
+released through an ``msp_sync`` in each of the ``clk`` and ``clk_axi``
+domains, so the core leaves reset at the second ``clk`` edge after ``rst_n``
+rises, and the AXI logic at the second ``clk_axi`` edge after that. In
+``test_mode`` both synchronizers are bypassed. ``trst_n`` resets the TAP
+alone. What each reset does is given in the following table.
+
+===========  ==================================================================
+Reset        Effect
+===========  ==================================================================
+``rst_n``    Every core and AXI register returns to its reset value, including
+             the configuration registers, error counters and ``CROSSINGS``.
+             Crossings in flight are dropped without output words, MBIST
+             stops, ``STATUS.TBL_VALID`` clears, and the AXI ports accept no
+             transfer (all ready and valid outputs low). The SRAM contents
+             stay. In the TAP, a flag (``MBIST_STATUS.CORE_RESET``) is set at
+             once and released two ``tck`` edges after ``rst_n`` rises; while
+             it is set, Update-DR of MBIST_CTRL is ignored, a pending start
+             request is cleared, and the TAP's copies of the MBIST status
+             read 0.
+``trst_n``   The TAP goes to Test-Logic-Reset with IDCODE in its instruction
+             register, and its start request clears. The core is not affected:
+             a running MBIST completes, and its result stays readable.
+===========  ==================================================================
+
+Minimum lengths
+---------------
+
+``rst_n`` must be held low for at least 4 ``clk`` cycles (25 ns) with ``clk``
+running. The memory enables fall at the assertion, but ``A_BIST_EN`` is taken
+low by a register at the second ``clk`` edge after it, so that no SRAM
+operation falls in the cycle before or the cycle after its change, as the
+SRAM datasheet requires. The third edge ends the quiet cycle after the
+change, and the fourth covers an assertion that falls just after an edge.
+Every other register, every pipeline valid bit and both handshakes between
+``tck`` and ``clk`` are cleared asynchronously at the assertion. After the
+release the core needs two ``clk`` edges and the AXI logic two more
+``clk_axi`` edges before the first transfer is accepted.
+
+``trst_n`` must be held low for at least 2 ``tck`` cycles (100 ns). The TAP's
+registers clear at the assertion, and the two-stage synchronizers that bring
+the core's acknowledge, done, busy and refused flags into the ``tck`` domain
+are cleared with them and refill within two ``tck`` edges of the release.
+
+A port accepts no transfer while the logic behind it is in reset: the AXI
+ready outputs are low, no crossing is accepted, and the TAP ignores TMS while
+``trst_n`` is low.
+
+TAP and MBIST
+=============
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n`` or
+five ``tck`` cycles with ``tms`` high reset it. ``tdo`` changes on the falling
+edge of ``tck`` and is low outside Shift-IR and Shift-DR. Capture-IR loads
+0b0101. The instructions are given in the following table. Other codes select
+BYPASS.
+
+======  ==============  ======  ================================================
+Code    Instruction     Length  Data register
+======  ==============  ======  ================================================
+0b0001  IDCODE          32      0x14D53001 (version 1, part 0x4D53, manufacturer
+                                field 0 until the chip's identity is assigned)
+0b1000  MBIST_CTRL      5       [0] START, [4:1] GROUP_SELECT
+0b1001  MBIST_STATUS    24      [0] DONE, [1] REFUSED, [2] BUSY,
+                                [3] CORE_RESET, [23:4] FAIL_MAP
+0b1111  BYPASS          1       0
+======  ==============  ======  ================================================
+
+Capture-DR of MBIST_CTRL loads {GROUP_SELECT held, request pending}. Update-DR
+of MBIST_CTRL with START set raises a start request, with GROUP_SELECT held
+beside it, when CORE_RESET is clear and no request or acknowledge is pending;
+otherwise the update is ignored. GROUP_SELECT bit g includes group g, and 0
+includes every group.
+
+Capture-DR of MBIST_STATUS loads the TAP's synchronized copies of the core's
+MBIST done, refused and busy flags and CORE_RESET. FAIL_MAP is loaded only
+while the synchronized done is set, and is 0 otherwise. While CORE_RESET is
+set, DONE, REFUSED, BUSY and FAIL_MAP read 0.
+
+Start handshake
+---------------
+
+The start request is a four-phase handshake. The TAP holds its request until
+it sees the core's acknowledge, then drops it, and the core drops its
+acknowledge once it sees the request low. Either reset clears the request.
+After either reset the core must see the request low once (it is armed)
+before it takes a rising request, so a request left over from before a reset
+never starts MBIST. The core acknowledges every request, accepted or refused.
+The group select is held data, qualified by the synchronized request.
+
+MBIST
+-----
+
+An accepted start sets ``STATUS.MBIST_BUSY``, clears DONE, REFUSED, the fail
+map and ``STATUS.TBL_VALID``, and runs March C- on every SRAM of the selected
+groups in parallel through their BIST ports at 160 MHz:
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+with 0 as all zeros and 1 as all ones, one operation a cycle, 2,560 in all.
+``A_MEN`` and ``A_BIST_MEN`` are low in the cycle before and the cycle after
+each change of ``A_BIST_EN``. Every read is compared beside its SRAM, and a
+mismatch sets the SRAM's bit in the fail map. At the end ``STATUS.MBIST_BUSY``
+clears and ``STATUS.MBIST_DONE`` sets. The run takes 2,566 cycles from the
+acceptance.
+
+DFT
+===
+
+Scan uses 32 chains over every ``clk`` and ``clk_axi`` register. The TAP's
+registers are not scanned, and no chain ends on a synchronizer's first stage.
+``scan_en`` is the test enable of every clock gate and holds both memory
+enables low. ``test_mode`` bypasses the reset synchronizers so that the
+tester controls the reset.
