@@ -25,7 +25,7 @@ package msp_pkg;
 
   typedef segment_t [N_SEGS-1:0] station_t;
 
-  // seed given to one unit
+  // seed given to one unit, station 0 to 2 for stations 1 to 3
   typedef struct packed {
     logic       valid;
     logic [1:0] station;
