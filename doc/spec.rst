@@ -144,10 +144,13 @@ counter moves by the following rules.
    at 1 with that phase, and a majority of markers at phase 0 clears it.
    When the count reaches 4, the receivers stop accepting crossings and set
    ``STATUS.REALIGN``. The crossings in flight complete normally. Once the
-   pipeline is empty, the next majority of off-phase markers at phase p
-   restarts the counter so that its cycle is phase 0, ``STATUS.REALIGN``
-   clears, ``LINK_ERR.PHASE_MOVED`` is set, and crossings are accepted again
-   from that cycle if ``CTRL.RUN`` is set.
+   pipeline is empty, the next majority of markers ends the realignment. A
+   majority at an off phase restarts the counter so that its cycle is phase
+   0 and sets ``LINK_ERR.PHASE_MOVED``, while a majority at phase 0 leaves the
+   counter as it is. ``STATUS.REALIGN`` then clears, and crossings are
+   accepted again from that cycle if ``CTRL.RUN`` is set. The new phase is
+   thus the one that the links show after the drain, even if they moved
+   again while it lasted.
 
 While the receivers realign, frames are not checked and error counters do not
 count. Before the fourth majority, every link whose marker is off-phase fails
@@ -439,7 +442,8 @@ Offset   Name             Type  Reset        Fields
                                              (n = 0 W, 1 to 4 M0 to M3)
 0x28     CROSSINGS        RO    0            accepted crossings, wraps
 0x30     ERR_CNT1         WC    0            [15:0] link 1 errors,
-                                             saturating; a write clears it
+                                             saturating; a write clears
+                                             the bytes that WSTRB selects
 0x34     ERR_CNT2         WC    0            link 2
 0x38     ERR_CNT3         WC    0            link 3
 0x3C     ERR_CNT4         WC    0            link 4
@@ -587,7 +591,8 @@ set, DONE, REFUSED, BUSY and FAIL_MAP read 0.
 Start handshake
 ---------------
 
-The start request is a four-phase handshake. The TAP holds its request until
+The start request is a four-phase handshake. A TAP reset by TMS alone does
+not clear a pending request, which then completes its handshake. The TAP holds its request until
 it sees the core's acknowledge, then drops it, and the core drops its
 acknowledge once it sees the request low. Either reset clears the request.
 After either reset the core must see the request low once (it is armed)
@@ -619,3 +624,158 @@ registers are not scanned, and no chain ends on a synchronizer's first stage.
 ``scan_en`` is the test enable of every clock gate and holds both memory
 enables low. ``test_mode`` bypasses the reset synchronizers so that the
 tester controls the reset.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a rectangle with a 1.6:1 aspect, its long axis west to east,
+sized so that the cells placed at the start of placement (scan flops in,
+before the clock tree and repair) and the macros fill 62% of it. The outline
+stays provisional until RTL freeze. Its derivation is given in the following
+table.
+
+=========================================  ====================================
+Quantity                                   Value
+=========================================  ====================================
+SRAM macro                                 416.64 x 118.78 um, 49,488.5 um2
+Macro area, 15 SRAMs                       742,328 um2
+Scan swap, ``sg13g2_dfrbpq_1`` to          +14.5 um2 a flop (48.99 to 63.50 um2)
+``sg13g2_sdfrbpq_1``
+Core area                                  (cell area + macro area) / 0.62
+Core width, height                         sqrt(1.6 x area), width / 1.6
+Provisional core                           2,990 x 1,870 um (5.59 mm2)
+Cell area that the provisional core fits   2.72 mm2 at 62%
+Die margin                                 20 um on each side for the
+                                           pins and the supply ring
+=========================================  ====================================
+
+Regions
+-------
+
+The SRAMs form three rows of five macros across the core, between a west
+zone and an east zone, as in the following table (north to south).
+
+==================  ====================================================
+Region              Contents
+==================  ====================================================
+SRAM row 0          group 0 tables at the north core edge, R0, pins
+                    facing south
+Band 0              group 0 units, broadcast copy and table logic
+Band 1              group 1 units
+SRAM row 1          group 1 tables, MX, pins facing north
+Band 2              group 2 units
+SRAM row 2          group 2 tables at the south core edge, MX, pins facing
+                    north
+West zone           link receivers, seed selector, broadcast roots
+East zone           sort and output registers
+South-west corner   AXI, TAP, MBIST sequencer, clocks and resets
+==================  ====================================================
+
+A row of five macros with four 40 um channels is 5 x 416.64 + 4 x 40 =
+2,243.2 um long, which leaves (2,990 - 2,243.2) / 2 = 373.4 um for each of
+the west and east zones. The window table sits in the middle of its row. The
+three rows take 3 x 118.78 = 356.3 um of the height and their four 40 um
+halos facing the bands take 160 um, so the three bands share
+1,870 - 356.3 - 160 = 1,353.7 um, or 451 um each. The four units of a group
+sit side by side along their row, about 560 um apart, each beside its slot
+of the five macros. Soft placement blockages keep the channels between the
+macros free of logic. The south pins lie outside the span of SRAM row 2.
+
+Pins
+----
+
+The station links (260 pins) are placed on the west edge, the muon output
+(34 pins) on the east edge, and the AXI, clock, reset, TAP and scan pins
+(188 pins) on the south edge, west of SRAM row 2's span. Signals route on
+Metal1 to TopMetal1, and TopMetal2 carries power only.
+
+Power grid
+==========
+
+Structure
+---------
+
+Metal1 carries the follow-pin rails, TopMetal1 the vertical straps and
+TopMetal2 the horizontal straps. Metal5 straps cross each SRAM's Metal4
+supply pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on VSS). Five VDD and
+five VSS taps sit on TopMetal2 at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 of
+the die width W. The north edge carries VDD, VSS, VDD, VSS, VDD and the south
+edge VSS, VDD, VSS, VDD, VSS, and these points are the sign-off sources.
+
+IR budget
+---------
+
+The static drop must stay within 2% of 1.2 V (24 mV) on each rail at the
+workload's power. The IR ECO has the same 2% limit at 1.25 times the power
+virus's power, which equals 1.6% (19.2 mV) at the virus power, because static
+drop scales with current. The budget is shared along the path from a tap to
+the farthest cell as in the following table. The figures are estimates to be
+replaced by the measured drop.
+
+=====================================  ==========  ===========================
+Path                                   Budget      Reason
+=====================================  ==========  ===========================
+TopMetal2 strap from a tap             8 mV        five taps a rail share the
+                                                   rail's current
+TopMetal1 straps to the rows           8 mV        strap pitch over the bands
+Vias and Metal1 rails to the cells     8 mV        short rails between straps
+=====================================  ==========  ===========================
+
+Timing budgets
+==============
+
+SRAM read path
+--------------
+
+At the slow corner the SRAM's clock-to-output is 5.13 to 5.30 ns. The budget
+from the macro's clock pin to the capture register beside it is given in the
+following table.
+
+=====================================  ==========
+Item                                   ns
+=====================================  ==========
+Period                                 6.25
+Setup uncertainty                      -0.19
+Clock-to-output, late derate 5%        -5.57
+Wire to the capture register           -0.05
+Capture register setup                 -0.15
+Margin                                 0.29
+=====================================  ==========
+
+The margin is small, so the capture register sits beside the macro with
+nothing in front of it, and the macro's clock may be scheduled early by up to
+the margin that the paths launched from the SRAM's input registers leave.
+
+SRAM input hold
+---------------
+
+The hold requirement on ``A_ADDR``, ``A_DIN`` and ``A_BM`` is up to 0.91 ns at
+the slow corner for sharp input slews, and rises with slew. Launched from a
+register on the same clock edge, each input needs about 0.6 to 1.0 ns of
+delay beyond the register's clock-to-output. Hold repair budgets for it with
+delay cells on the inputs, since the setup window of these pins is negative
+and leaves the room.
+
+Port budgets
+------------
+
+The port budgets count from the mean clock arrival at the registers, as in
+the following table.
+
+==============  ===========  ===========  ====================================
+Interface       Outside      Inside       Inside path
+==============  ===========  ===========  ====================================
+Station links   2.8 ns       3.26 ns      pin to the pin register
+Muon output     2.5 ns       3.56 ns      output register to the pin
+AXI4-Lite       6.0 ns       6.31 ns      of the 12.5 ns ``clk_axi`` period
+``s_axi_phase`` 2.5 ns       3.56 ns      register to the pin
+TAP             20 ns        4.81 ns      of the 25 ns half period (``tdo``
+                                          on the falling edge)
+==============  ===========  ===========  ====================================
+
+The inside figures are the period less the outside budget and the 190 ps
+setup uncertainty. Every crossing between ``tck`` and ``clk`` and every
+asynchronous input is bounded by a maximum delay of 6.25 ns.
