@@ -1,0 +1,68 @@
+# ==============================================================================
+#  floorplan.tcl  outline, tracks, SRAM rows and pins
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_verilog $flow_dir/synth.v
+link_design msp
+read_sdc $sdc_file
+
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set cell_count_file $report_dir/synth_cells_by_unit.rpt
+source [file join [file dirname [info script]] cell_counts.tcl]
+
+# ------------------------------------------------------------------------------
+#  Outline
+# ------------------------------------------------------------------------------
+
+# The provisional core is 6,229 sites by 495 rows (2,989.92 by 1,871.10 um, 1.60:1).
+# It is fixed at RTL freeze from the cell area at the start of placement.
+# The margins are whole sites across and whole rows upward, so that the tracks
+# below meet the cell grid.
+set site_width    0.48
+set row_height    3.78
+set core_sites    6229
+set core_rows     495
+set core_margin_x 10.08
+set core_margin_y 11.34
+
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y \
+                     [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+# ------------------------------------------------------------------------------
+#  Tracks
+# ------------------------------------------------------------------------------
+
+# The kit's own tracks miss the cell grid. These follow the site width across
+# and a ninth of the row height upward, which the cell pins sit on.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+# ------------------------------------------------------------------------------
+#  SRAM rows and pins
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] pins.tcl]
+
+write_db  $flow_dir/floorplan.odb
+write_def $flow_dir/floorplan.def

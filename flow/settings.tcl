@@ -1,0 +1,17 @@
+# ==============================================================================
+#  settings.tcl  kit views and paths shared by every stage
+# ==============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_cell    RM_IHPSG13_1P_256x32_c2_bm_bist
+
+set tech_lef  $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram_cell.lef]
+
+# The standard cells come first because the first Liberty sets the units.
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib]
+
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
