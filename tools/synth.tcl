@@ -59,6 +59,13 @@ read_rtl -top msp {*}$include_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells u_clk_rst.u_axi_gate.u_icg]
 
+# The core reset passes the test_mode bypass mux, so the reset exception on
+# rst_n and the free test_mode leave it untimed, and no enable derived from a
+# register on that reset gets a clock gate. Synthesis alone times both ports
+# against clk instead, which matches the one-period bound of the sign-off.
+unset_path_exceptions -from [get_ports rst_n]
+set_input_delay 0.0 -clock clk [get_ports {rst_n test_mode}]
+
 synthesize -stages $stages_dir
 write_hints $stages_dir
 
