@@ -24,14 +24,14 @@ source [file join [file dirname [info script]] cell_counts.tcl]
 #  Outline
 # ------------------------------------------------------------------------------
 
-# The provisional core is 6,229 sites by 495 rows (2,989.92 by 1,871.10 um, 1.60:1).
-# It is fixed at RTL freeze from the cell area at the start of placement.
-# The margins are whole sites across and whole rows upward, so that the tracks
-# below meet the cell grid.
+# The core is 5,597 sites by 444 rows (2,686.56 by 1,678.32 um, 1.60:1), so
+# that the 2.795 mm2 of cells and macros at the start of placement fill 62%.
+# It stays provisional until RTL freeze. The margins are whole sites across
+# and whole rows upward, so that the tracks below meet the cell grid.
 set site_width    0.48
 set row_height    3.78
-set core_sites    6229
-set core_rows     495
+set core_sites    5597
+set core_rows     444
 set core_margin_x 10.08
 set core_margin_y 11.34
 

@@ -67,18 +67,18 @@ set_io_pin_constraint -region right:* -pin_names [ports_matching $block {mu_*}]
 #  South edge
 # ------------------------------------------------------------------------------
 
-# Clock, reset, AXI, TAP and test ports with the scan inputs sit below the west
-# zone, and the scan outputs below the east zone, both clear of SRAM row 2 and
-# its halo.
+# Clock, reset, AXI, TAP and test ports sit below the west zone, and the scan
+# ports below the east zone, both clear of SRAM row 2 and its halo. The chains
+# are stitched by location, so their ends may sit anywhere.
 set south_west [format "bottom:%.2f-%.2f" [expr {$pin_x0 + 10.0}] [expr {$south_row_x0 - $pin_halo}]]
 set south_east [format "bottom:%.2f-%.2f" [expr {$south_row_x1 + $pin_halo}] [expr {$pin_x1 - 10.0}]]
 
 set_io_pin_constraint -region $south_west -pin_names [ports_matching $block \
-    {clk rst_n s_axi_* tck tms tdi trst_n tdo test_mode scan_en scan_in*}]
-set_io_pin_constraint -region $south_east -pin_names [ports_matching $block {scan_out*}]
+    {clk rst_n s_axi_* tck tms tdi trst_n tdo test_mode scan_en}]
+set_io_pin_constraint -region $south_east -pin_names [ports_matching $block {scan_in* scan_out*}]
 
 # ------------------------------------------------------------------------------
 #  Placement
 # ------------------------------------------------------------------------------
 
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10.0 -min_distance 1.0
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10.0 -min_distance 0.96

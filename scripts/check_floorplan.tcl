@@ -33,9 +33,9 @@ proc um {value} {
 #  Targets
 # ------------------------------------------------------------------------------
 
-# The utilization is held once the outline is frozen at RTL freeze; until then
-# it is only reported.
-set outline_final     0
+# The outline is sized from the measured area at the start of placement, so
+# the utilization is held. Set outline_final to 0 only while it is resized.
+set outline_final     1
 set utilization       62.0
 set utilization_range 1.0
 set aspect_ratio      1.6
