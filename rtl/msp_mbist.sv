@@ -106,13 +106,18 @@ module msp_mbist
     end
   end
 
-  // The group select holds through a reset for the same reason.
+  // The group select holds through a reset for the same reason. Bits of
+  // groups that are not built are ignored, so a select with none of the
+  // existing groups takes them all.
   logic [N_GROUPS-1:0] select_q;
+  logic                select_all;
+
+  assign select_all = group_sel[N_GROUPS-1:0] == '0;
 
   always_ff @(posedge clk) begin
     if (start) begin
       for (int g = 0; g < N_GROUPS; g++) begin
-        select_q[g] <= (group_sel == 4'd0) | group_sel[g];
+        select_q[g] <= select_all | group_sel[g];
       end
     end
   end
