@@ -30,7 +30,7 @@ include tools/tools.mk
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 STAGE_DEPS  = flow/settings.tcl flow/open.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan taps scan pdn place detail reports picture check sim equiv clean
+.PHONY: all synth floorplan taps scan pdn place detail reports picture check sim reset-x equiv clean
 
 all: reports check
 
@@ -106,6 +106,15 @@ sim:
 	    $(foreach model,$(SRAM_MODELS) $(CELL_MODELS),-v $(model)) $(RTL_FILES) $(BENCH_FILES) > $(FLOW_DIR)/sim/files.f
 	$(if $(TEST),$(call run_simulation,$(FLOW_DIR)/sim/files.f,$(BENCH_TOP),$(TEST),$(FLOW_DIR)/sim/run.log),\
 	    $(foreach test,$(BENCH_TESTS),$(call run_simulation,$(FLOW_DIR)/sim/files.f,$(BENCH_TOP),$(subst @, ,$(test)),$(FLOW_DIR)/sim/$(subst @,_,$(subst =,_,$(subst +,,$(test)))).log)$(newline)))
+
+# Four-state check that no control output is unknown once reset has acted.
+reset-x:
+	@mkdir -p $(FLOW_DIR)/reset_x
+	@printf '%s\n' +define+FUNCTIONAL $(foreach model,$(SRAM_MODELS) $(CELL_MODELS),-v $(model)) \
+	    $(RTL_FILES) tb/reset_x_tb.sv > $(FLOW_DIR)/reset_x/files.f
+	$(call run_simulation,$(FLOW_DIR)/reset_x/files.f,reset_x_tb,,$(FLOW_DIR)/reset_x/run.log)
+	@grep -E '^RESET_X (PASS|FAIL)' $(FLOW_DIR)/reset_x/run.log
+	@grep -q '^RESET_X PASS' $(FLOW_DIR)/reset_x/run.log
 
 equiv: $(FLOW_DIR)/synth.v
 	$(call run_equivalence,$(FLOW_DIR)/equiv,$(FLOW_DIR)/synth.v,$(FLOW_DIR)/synth_stages,$(RTL_FILES))

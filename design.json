@@ -54,8 +54,23 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=virus",
+      "+test=back2back",
+      "+test=link_errors",
+      "+test=occupancy",
+      "+test=seed_map",
+      "+test=run_clear",
+      "+test=realign",
+      "+test=axi",
+      "+test=mbist",
+      "+test=resets",
+      "+test=phase"
     ]
   },
   "spec": "doc/spec.rst",

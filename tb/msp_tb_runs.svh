@@ -1,0 +1,1319 @@
+// ============================================================================
+// msp_tb_runs.svh
+// Reset control, case flow and the twelve runs
+// ============================================================================
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // Crossings in flight are dropped at a core reset, so no muon word may
+  // follow it until the bench starts new traffic.
+  function automatic void assert_core_reset();
+    rst_n = 1'b0;
+    check_mode = CHECK_NONE;
+  endfunction
+
+  function automatic void release_core_reset();
+    rst_n = 1'b1;
+    rst_rise_cycle = cycle;
+  endfunction
+
+  // Edges fall at multiples of the period and the bench samples at the half,
+  // so offsets stay clear of 0 and of clk_period / 2.
+  task automatic core_reset_pulse(input int length, input real offset);
+    @(posedge clk);
+    #(offset);
+    assert_core_reset();
+    #(real'(length) * clk_period);
+    release_core_reset();
+  endtask
+
+  task automatic wait_axi_ready();
+    wait (rst_n && cycle >= rst_rise_cycle + 8);
+  endtask
+
+  // The resets are first held high for some cycles, because the AXI
+  // registers clear on an edge of their synchronized reset: from a random
+  // start that net may already be low, and clk_axi has no edges in reset.
+  // Both resets are then held beyond the 100 ns that trst_n needs.
+  task automatic power_on_reset();
+    repeat (16) @(posedge clk);
+    #(0.5);
+    rst_n  = 1'b0;
+    trst_n = 1'b0;
+    tms    = 1'b1;
+    repeat (20) @(posedge clk);
+    #(2.3);
+    trst_n = 1'b1;
+    release_core_reset();
+    tap_ir_current = IR_IDCODE;
+    tap_in_reset_state = 1'b1;
+    wait_axi_ready();
+  endtask
+
+  // An access presented while rst_n is low may be taken at the first
+  // clk_axi edge after the AXI logic leaves reset (age 8) and not before.
+  function automatic void check_first_access(int handshake, string what);
+    if (handshake < rst_rise_cycle + 8)
+      fail($sformatf("%s: accepted at edge %0d, %0d core cycles after rst_n rose, while the AXI logic was in reset",
+                     what, handshake, handshake - rst_rise_cycle));
+    else if (handshake > rst_rise_cycle + 8 + 16)
+      fail($sformatf("%s: accepted only %0d core cycles after rst_n rose", what, handshake - rst_rise_cycle));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Case flow
+  // --------------------------------------------------------------------------
+
+  task automatic apply_config();
+    for (int i = 0; i < config_count; i++)
+      expect_write(config_mem[i][47:32], config_mem[i][31:0], 4'hF, OKAY,
+                   $sformatf("config.mem line %0d", i));
+  endtask
+
+  task automatic apply_tables();
+    for (int i = 0; i < tables_count; i++)
+      expect_write(tables_mem[i][47:32], tables_mem[i][31:0], 4'hF, OKAY,
+                   $sformatf("tables.mem line %0d", i));
+  endtask
+
+  task automatic tables_loaded();
+    logic [31:0] status;
+    reg_write(REG_CTRL, CTRL_TBL_LOADED);
+    read_status(status);
+    if (!status[ST_TBL_VALID] || !status[ST_IDLE])
+      fail($sformatf("STATUS %08h after TBL_LOADED, expected IDLE and TBL_VALID", status));
+  endtask
+
+  task automatic case_configure();
+    apply_config();
+    apply_tables();
+    tables_loaded();
+  endtask
+
+  logic [31:0] base_crossings = '0;
+  logic [31:0] base_link_err  = '0;
+  logic [31:0] base_err_cnt [4];
+
+  task automatic read_baselines();
+    reg_read(REG_CROSSINGS, base_crossings);
+    reg_read(REG_LINK_ERR, base_link_err);
+    for (int n = 0; n < 4; n++)
+      reg_read(REG_ERR_CNT1 + 16'(4 * n), base_err_cnt[n]);
+  endtask
+
+  // Line 0 of the stream goes out delay cycles after the next edge, and RUN
+  // is written while the lead-in crossings pass.
+  task automatic case_start(input int delay);
+    read_baselines();
+    stream_ended   = 1'b0;
+    leadout_stop   = 1'b0;
+    leadout_groups = 0;
+    expect_next    = -1;
+    expect_skipped = 0;
+    gap_crossings  = 0;
+    gap_count      = 0;
+    session_begin();
+    check_mode  = CHECK_CASE;
+    stream_base = cycle + 1 + delay;
+    link_mode   = LINK_STREAM;
+    wait (cycle > stream_base);
+    reg_write(REG_CTRL, CTRL_RUN);
+    if (b_cycle >= stream_base + 4 * lead_in)
+      fail($sformatf("RUN write answered in cycle %0d, after the lead-in (stream from %0d)", b_cycle, stream_base));
+  endtask
+
+  task automatic case_finish();
+    wait (stream_ended);
+    reg_write(REG_CTRL, 32'd0);
+    repeat (24) @(posedge clk);
+    leadout_stop = 1'b1;
+    wait (link_mode == LINK_IDLE);
+    wait_idle("end of the case");
+    repeat (8) @(posedge clk);
+    if (expect_next < 0)
+      fail($sformatf("case %s: no muon word came out", case_name));
+    else if (expect_next < expect_count)
+      fail($sformatf("case %s: %0d of %0d crossings came out", case_name, expect_next - expect_skipped,
+                     expect_count - expect_skipped));
+    session_end();
+    check_mode = CHECK_NONE;
+  endtask
+
+  task automatic case_check_registers();
+    logic [31:0] value;
+    logic [31:0] want;
+    reg_read(REG_LINK_ERR, value);
+    want = base_link_err | info_link_err;
+    if (value != want)
+      fail($sformatf("case %s: LINK_ERR %08h, expected %08h", case_name, value, want));
+    for (int n = 0; n < 4; n++) begin
+      reg_read(REG_ERR_CNT1 + 16'(4 * n), value);
+      want = base_err_cnt[n] + info_err_cnt[n];
+      if (value != want)
+        fail($sformatf("case %s: ERR_CNT%0d %0d, expected %0d", case_name, n + 1, value, want));
+    end
+    reg_read(REG_CROSSINGS, value);
+    want = base_crossings + info_crossings - 32'(expect_skipped) + 32'(leadout_groups) - 32'(gap_crossings);
+    if (value != want)
+      fail($sformatf("case %s: CROSSINGS %0d, expected %0d (%0d skipped lead-in, %0d empty after)",
+                     case_name, value, want, expect_skipped, leadout_groups));
+  endtask
+
+  task automatic run_case_scenario(input string name);
+    power_on_reset();
+    load_case(name);
+    case_configure();
+    case_start(0);
+    case_finish();
+    case_check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Table helpers
+  // --------------------------------------------------------------------------
+
+  // Returns a word that tables.mem wrote in this table, or word 0.
+  function automatic int written_word(int group, int table_index, int pick);
+    int found = 0;
+    for (int w = 0; w < 256; w++)
+      if (table_written[group][table_index][w]) begin
+        if (found == pick)
+          return w;
+        found++;
+      end
+    return 0;
+  endfunction
+
+  task automatic check_tables_zero(input int group, input string what);
+    for (int t = 0; t < 5; t++)
+      for (int w = 0; w < 256; w += 51)
+        expect_read(table_address(group, t, w), OKAY, 32'd0, what);
+  endtask
+
+  task automatic check_tables_loaded(input int group, input string what);
+    int w;
+    for (int t = 0; t < 5; t++)
+      for (int pick = 0; pick < 4; pick++) begin
+        w = written_word(group, t, pick * 7);
+        if (table_written[group][t][w])
+          expect_read(table_address(group, t, w), OKAY, table_image[group][t][w], what);
+      end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // MBIST helpers
+  // --------------------------------------------------------------------------
+
+  task automatic wait_mbist_done(input string what, output int done_cycle);
+    wait_status(ST_DONE, 1'b1, 700, what, done_cycle);
+  endtask
+
+  // Polls MBIST_STATUS over the TAP while STATUS is polled over AXI.
+  task automatic mbist_run_checked(input logic [3:0] groups, input string what);
+    logic [23:0] tap_status;
+    logic [31:0] status;
+    int          update_cycle;
+    int          done_cycle;
+    bit          tap_busy_seen;
+    bit          axi_busy_seen;
+
+    mbist_start(groups);
+    update_cycle  = tap_update_cycle;
+    tap_busy_seen = 1'b0;
+    axi_busy_seen = 1'b0;
+    done_cycle    = -1;
+    fork
+      begin
+        for (int i = 0; i < 40; i++) begin
+          mbist_status_scan(tap_status);
+          if (tap_status[MS_BUSY])
+            tap_busy_seen = 1'b1;
+          if (tap_status[MS_DONE])
+            break;
+        end
+      end
+      begin
+        for (int i = 0; i < 700; i++) begin
+          read_status(status);
+          if (status[ST_BUSY])
+            axi_busy_seen = 1'b1;
+          if (status[ST_DONE]) begin
+            done_cycle = r_cycle;
+            break;
+          end
+        end
+      end
+    join
+
+    if (!axi_busy_seen)
+      fail($sformatf("%s: STATUS.MBIST_BUSY never seen", what));
+    if (!tap_busy_seen)
+      fail($sformatf("%s: MBIST_STATUS.BUSY never seen", what));
+    if (done_cycle < 0)
+      fail($sformatf("%s: STATUS.MBIST_DONE never seen", what));
+    else if (done_cycle - update_cycle < MBIST_CYCLES || done_cycle - update_cycle > MBIST_CYCLES + 48)
+      fail($sformatf("%s: DONE read %0d core cycles after Update-DR, expected %0d to %0d",
+                     what, done_cycle - update_cycle, MBIST_CYCLES, MBIST_CYCLES + 48));
+    if (tap_status != 24'h000001)
+      fail($sformatf("%s: MBIST_STATUS %06h at the end, expected DONE alone", what, tap_status));
+    expect_read(REG_STATUS, OKAY, 32'h0000_0021, {what, ", STATUS after MBIST"});
+    expect_read(REG_FAIL_MAP, OKAY, 32'd0, {what, ", MBIST_FAIL_MAP"});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run link_errors
+  // --------------------------------------------------------------------------
+
+  // With silent links and RUN set, every crossing fails its marker check on
+  // each unmasked link, so the counters must follow the crossings exactly.
+  task automatic silent_links(input logic [3:0] mask);
+    logic [31:0] before_crossings;
+    logic [31:0] before_count [4];
+    logic [31:0] value;
+    int          groups_before;
+    int          accepted;
+
+    reg_write(REG_LINK_MASK, {28'd0, mask});
+    reg_write(REG_LINK_ERR, 32'hFFFF_FFFF);
+    reg_read(REG_CROSSINGS, before_crossings);
+    for (int n = 0; n < 4; n++)
+      reg_read(REG_ERR_CNT1 + 16'(4 * n), before_count[n]);
+    groups_before = groups_seen;
+    link_mode  = LINK_IDLE;
+    check_mode = CHECK_NULL;
+    reg_write(REG_CTRL, CTRL_RUN);
+    repeat (48) @(posedge clk);
+    reg_write(REG_CTRL, 32'd0);
+    wait_idle("silent links");
+    repeat (4) @(posedge clk);
+    check_mode = CHECK_NONE;
+
+    reg_read(REG_CROSSINGS, value);
+    accepted = int'(value - before_crossings);
+    if (accepted != groups_seen - groups_before || accepted < 8)
+      fail($sformatf("silent links, mask %04b: CROSSINGS rose by %0d, %0d crossings came out",
+                     mask, accepted, groups_seen - groups_before));
+    for (int n = 0; n < 4; n++) begin
+      reg_read(REG_ERR_CNT1 + 16'(4 * n), value);
+      if (value != before_count[n] + (mask[n] ? 32'd0 : 32'(accepted)))
+        fail($sformatf("silent links, mask %04b: ERR_CNT%0d rose by %0d over %0d crossings",
+                       mask, n + 1, value - before_count[n], accepted));
+    end
+    expect_read(REG_LINK_ERR, OKAY,
+                {15'd0, 1'b0, 3'd0, !mask[3], 3'd0, !mask[2], 3'd0, !mask[1], 3'd0, !mask[0]},
+                $sformatf("silent links, mask %04b: LINK_ERR marker bits", mask));
+  endtask
+
+  task automatic run_link_errors();
+    logic [31:0] value;
+    logic [31:0] lowest;
+    logic [31:0] counts [4];
+
+    power_on_reset();
+    load_case("link_errors");
+    case_configure();
+    expect_read(REG_LINK_MASK, OKAY, {28'd0, case_link_mask}, "LINK_MASK from config.mem");
+    case_start(0);
+    case_finish();
+    case_check_registers();
+
+    // sticky causes, write 1 to clear
+    reg_read(REG_LINK_ERR, value);
+    if (value == 32'd0) begin
+      fail("link_errors: the case set no LINK_ERR bit");
+    end else begin
+      lowest = value & (~value + 32'd1);
+      reg_write(REG_LINK_ERR, 32'd0);
+      expect_read(REG_LINK_ERR, OKAY, value, "LINK_ERR after writing 0");
+      reg_write(REG_LINK_ERR, lowest);
+      expect_read(REG_LINK_ERR, OKAY, value & ~lowest, "LINK_ERR after clearing its lowest bit");
+      expect_write(REG_LINK_ERR, 32'hFFFF_FFFF, 4'h2, OKAY, "LINK_ERR byte 1");
+      expect_read(REG_LINK_ERR, OKAY, value & ~lowest & ~32'h0000_FF00, "LINK_ERR after clearing byte 1");
+      reg_write(REG_LINK_ERR, 32'hFFFF_FFFF);
+      expect_read(REG_LINK_ERR, OKAY, 32'd0, "LINK_ERR after clearing all");
+    end
+
+    // counters, cleared by any write
+    for (int n = 0; n < 4; n++)
+      reg_read(REG_ERR_CNT1 + 16'(4 * n), counts[n]);
+    for (int n = 0; n < 4; n++) begin
+      reg_write(REG_ERR_CNT1 + 16'(4 * n), 32'hA5A5_0001);
+      for (int m = 0; m < 4; m++)
+        expect_read(REG_ERR_CNT1 + 16'(4 * m), OKAY, (m <= n) ? 32'd0 : counts[m],
+                    $sformatf("ERR_CNT%0d after writing ERR_CNT%0d", m + 1, n + 1));
+    end
+
+    // masks
+    silent_links(4'b0101);
+    silent_links(4'b1010);
+    silent_links(4'b1111);
+    silent_links(4'b0000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run realign
+  // --------------------------------------------------------------------------
+
+  task automatic run_realign();
+    logic [31:0] status;
+    bit          realign_seen = 1'b0;
+    bit          accepting_while_realign = 1'b0;
+
+    power_on_reset();
+    load_case("realign");
+    case_configure();
+
+    // line 0 off the phase that the counter holds since the reset
+    case_start(2);
+    while (!stream_ended) begin
+      read_status(status);
+      if (status[ST_REALIGN]) begin
+        realign_seen = 1'b1;
+        if (status[ST_ACCEPTING])
+          accepting_while_realign = 1'b1;
+      end
+    end
+    case_finish();
+    case_check_registers();
+
+    if (phase_moves > 0 && !realign_seen)
+      fail("realign: STATUS.REALIGN never seen although the case moves the phase");
+    if (accepting_while_realign)
+      fail("realign: STATUS.ACCEPTING set together with REALIGN");
+    read_status(status);
+    if (status[ST_REALIGN] || status[ST_ACCEPTING])
+      fail($sformatf("realign: STATUS %08h at the end", status));
+    note($sformatf("realign: %0d phase moves in the case, REALIGN seen %b", phase_moves, realign_seen));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run run_clear
+  // --------------------------------------------------------------------------
+
+  int clear_delay_low  = -1000;
+  int clear_delay_high = 1000;
+  bit clear_residue [4];
+
+  // Line 0 is placed one more core cycle after the clk_axi edges in every
+  // round, so the write that clears RUN lands in another cycle of a crossing.
+  task automatic clear_round(input int round);
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int          edge_cycle;
+    int          clear_at;
+    int          handshake;
+    int          residue;
+    int          groups_before;
+    int          table_word;
+    int          idle_read;
+    int          early_read;
+    int          last_start;
+    logic [31:0] table_value;
+
+    read_baselines();
+    groups_before = groups_seen;
+    table_word    = written_word(0, 0, 0);
+    table_value   = table_image[0][0][table_word];
+
+    axi_edge();
+    edge_cycle = cycle;
+    stream_ended   = 1'b0;
+    leadout_stop   = 1'b0;
+    leadout_groups = 0;
+    expect_next    = -1;
+    expect_skipped = 0;
+    session_begin();
+    check_mode  = CHECK_CASE;
+    stream_base = edge_cycle + 4 + round;
+    link_mode   = LINK_STREAM;
+    wait (cycle > stream_base);
+    reg_write(REG_CTRL, CTRL_RUN);
+
+    clear_at = edge_cycle + 4 + 4 * (lead_in + (expect_count - lead_in) / 2);
+    wait (cycle >= clear_at - 1);
+    axi_write_ex(REG_CTRL, 32'd0, 4'hF, 0, 1'b0, resp);
+    if (resp != OKAY)
+      fail($sformatf("run_clear round %0d: clearing RUN gave %s", round, resp_name(resp)));
+    handshake = (aw_cycle > w_cycle) ? aw_cycle : w_cycle;
+    residue = (handshake - stream_base) % 4;
+    clear_residue[residue] = 1'b1;
+
+    // table access before idle
+    expect_read(table_address(0, 0, table_word), SLVERR, 32'd0,
+                $sformatf("run_clear round %0d, table read while crossings drain", round));
+    early_read = ar_cycle;
+    expect_write(table_address(0, 0, table_word), ~table_value, 4'hF, SLVERR,
+                 $sformatf("run_clear round %0d, table write while crossings drain", round));
+
+    // drain
+    idle_read = -1;
+    for (int i = 0; i < 100 && idle_read < 0; i++) begin
+      read_status(value);
+      if (value[ST_IDLE])
+        idle_read = r_cycle;
+    end
+    link_mode = LINK_IDLE;
+    repeat (40) @(posedge clk);
+    check_mode = CHECK_NONE;
+    session_end();
+
+    last_start = last_crossing_start;
+    if (groups_seen == groups_before) begin
+      fail($sformatf("run_clear round %0d: no crossing came out", round));
+    end else begin
+      if (expect_next >= expect_count)
+        fail($sformatf("run_clear round %0d: the whole case came out, RUN did not clear", round));
+      if (idle_read < 0)
+        fail($sformatf("run_clear round %0d: IDLE never rose", round));
+      else if (idle_read <= last_start + LATENCY)
+        fail($sformatf("run_clear round %0d: IDLE read in cycle %0d, before the last word in cycle %0d",
+                       round, idle_read, last_start + LATENCY));
+      else if (idle_read > last_start + LATENCY + 48)
+        fail($sformatf("run_clear round %0d: IDLE read only in cycle %0d, last word in cycle %0d",
+                       round, idle_read, last_start + LATENCY));
+      if (early_read > last_start + LATENCY)
+        fail($sformatf("run_clear round %0d: the early table read came after the drain", round));
+      if (last_start - handshake + 1 > clear_delay_low)
+        clear_delay_low = last_start - handshake + 1;
+      if (last_start - handshake + 4 < clear_delay_high)
+        clear_delay_high = last_start - handshake + 4;
+      note($sformatf("run_clear round %0d: RUN write in crossing cycle %0d, last crossing from %0d, %0d crossings",
+                     round, residue, last_start, groups_seen - groups_before));
+    end
+    expect_read(REG_CROSSINGS, OKAY, base_crossings + 32'(groups_seen - groups_before),
+                $sformatf("run_clear round %0d, CROSSINGS", round));
+
+    // table access after idle
+    expect_read(table_address(0, 0, table_word), OKAY, table_value,
+                $sformatf("run_clear round %0d, table read after idle", round));
+    expect_write(table_address(0, 0, table_word), table_value, 4'hF, OKAY,
+                 $sformatf("run_clear round %0d, table write after idle", round));
+  endtask
+
+  task automatic run_run_clear();
+    logic [31:0] status;
+    logic [23:0] tap_status;
+    int          seen;
+
+    power_on_reset();
+    load_case("run_clear");
+    case_configure();
+    foreach (clear_residue[i])
+      clear_residue[i] = 1'b0;
+
+    for (int round = 0; round < 4; round++)
+      clear_round(round);
+    for (int i = 0; i < 4; i++)
+      if (!clear_residue[i])
+        fail($sformatf("run_clear: no round cleared RUN in cycle %0d of a crossing", i));
+    if (clear_delay_low > clear_delay_high)
+      fail($sformatf("run_clear: the crossings accepted after the RUN write fit no fixed delay (%0d to %0d)",
+                     clear_delay_low, clear_delay_high));
+    else
+      note($sformatf("run_clear: RUN reaches the link receivers %0d to %0d cycles after the AXI handshake",
+                     clear_delay_low, clear_delay_high));
+
+    // RUN cleared and set again before the block is idle
+    allow_gap = 1'b1;
+    case_start(0);
+    wait (cycle >= stream_base + 4 * (lead_in + 10));
+    reg_write(REG_CTRL, 32'd0);
+    reg_write(REG_CTRL, CTRL_RUN);
+    case_finish();
+    allow_gap = 1'b0;
+    if (gap_count != 1 || gap_crossings < 1 || gap_crossings > 4)
+      fail($sformatf("RUN cleared and set again: %0d gaps of %0d crossings in all, expected one gap of 1 to 4",
+                     gap_count, gap_crossings));
+    else
+      note($sformatf("RUN cleared and set again: %0d crossings not accepted", gap_crossings));
+    case_check_registers();
+
+    // MBIST start while running
+    case_start(0);
+    mbist_start(4'b0000);
+    wait_status(ST_REFUSED, 1'b1, 40, "MBIST start while running", seen);
+    read_status(status);
+    if (status[ST_BUSY] || !status[ST_TBL_VALID])
+      fail($sformatf("STATUS %08h after a refused MBIST start", status));
+    mbist_status_scan(tap_status);
+    if (!tap_status[MS_REFUSED] || tap_status[MS_BUSY])
+      fail($sformatf("MBIST_STATUS %06h after a refused start, expected REFUSED", tap_status));
+    case_finish();
+    case_check_registers();
+
+    // MBIST start while idle, and accesses during MBIST
+    mbist_start(4'b0000);
+    wait_status(ST_BUSY, 1'b1, 40, "MBIST start while idle", seen);
+    read_status(status);
+    if (status[ST_REFUSED] || status[ST_TBL_VALID])
+      fail($sformatf("STATUS %08h after an accepted MBIST start, expected REFUSED and TBL_VALID clear", status));
+    expect_read(table_address(1, 2, 17), SLVERR, 32'd0, "table read during MBIST");
+    expect_write(table_address(1, 2, 17), 32'h1234_5678, 4'hF, SLVERR, "table write during MBIST");
+    expect_write(TABLE_BCAST, 32'h1234_5678, 4'hF, SLVERR, "broadcast write during MBIST");
+    expect_write(REG_CTRL, CTRL_RUN, 4'hF, SLVERR, "RUN written during MBIST");
+    expect_write(REG_CTRL, CTRL_TBL_LOADED, 4'hF, SLVERR, "TBL_LOADED written during MBIST");
+    read_status(status);
+    if (!status[ST_BUSY])
+      fail("the accesses meant for MBIST time came after MBIST ended");
+    wait_mbist_done("MBIST from run_clear", seen);
+
+    // after MBIST, before TBL_LOADED
+    expect_write(REG_CTRL, CTRL_RUN, 4'hF, SLVERR, "RUN written after MBIST before TBL_LOADED");
+    expect_read(REG_CTRL, OKAY, 32'd0, "CTRL after the refused RUN");
+    tables_loaded();
+    check_mode = CHECK_NULL;
+    reg_write(REG_CTRL, CTRL_RUN);
+    expect_read(REG_CTRL, OKAY, CTRL_RUN, "CTRL after RUN");
+    reg_write(REG_CTRL, 32'd0);
+    wait_idle("RUN cleared after MBIST");
+    repeat (4) @(posedge clk);
+    check_mode = CHECK_NONE;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run axi
+  // --------------------------------------------------------------------------
+
+  task automatic run_axi();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] count;
+    logic [1:0]  bresp;
+    logic [1:0]  rresp;
+    logic [15:0] addr;
+    int          first_b;
+    int          first_r;
+
+    power_on_reset();
+
+    // reset values
+    expect_read(REG_ID,        OKAY, ID_VALUE,      "ID");
+    expect_read(REG_CTRL,      OKAY, 32'd0,         "CTRL reset value");
+    expect_read(REG_STATUS,    OKAY, 32'h0000_0001, "STATUS reset value");
+    expect_read(REG_LINK_ERR,  OKAY, 32'd0,         "LINK_ERR reset value");
+    expect_read(REG_LINK_MASK, OKAY, 32'd0,         "LINK_MASK reset value");
+    expect_read(REG_ETA_WIN,   OKAY, 32'h0000_7F7F, "ETA_WIN reset value");
+    expect_read(REG_COEF_S1,   OKAY, 32'd0,         "COEF_S1 reset value");
+    expect_read(REG_COEF_S2,   OKAY, 32'd0,         "COEF_S2 reset value");
+    expect_read(REG_COEF_S3,   OKAY, 32'd0,         "COEF_S3 reset value");
+    expect_read(REG_FAIL_MAP,  OKAY, 32'd0,         "MBIST_FAIL_MAP reset value");
+    expect_read(REG_CROSSINGS, OKAY, 32'd0,         "CROSSINGS reset value");
+    for (int n = 0; n < 4; n++)
+      expect_read(REG_ERR_CNT1 + 16'(4 * n), OKAY, 32'd0, $sformatf("ERR_CNT%0d reset value", n + 1));
+    for (int n = 0; n < 6; n++)
+      expect_read(REG_SEED_EN + 16'(4 * n), OKAY, 32'hFFFF_FFFF, $sformatf("SEED_EN word %0d reset value", n));
+    expect_read(16'h0003, OKAY, ID_VALUE, "ID at byte address 3");
+
+    // undefined addresses
+    for (int i = 0; i < 10; i++) begin
+      case (i)
+        0: addr = 16'h002C;
+        1: addr = 16'h0058;
+        2: addr = 16'h0100;
+        3: addr = 16'h1FFC;
+        4: addr = 16'h2000 | 16'(5 << 10);
+        5: addr = 16'h6000 | 16'(7 << 10) | 16'h0010;
+        6: addr = 16'hA000;
+        7: addr = 16'hC004;
+        8: addr = (GROUPS < 4) ? 16'h8000 : 16'hDFFC;
+        9: addr = 16'hDFFC;
+      endcase
+      expect_read(addr, DECERR, 32'd0, "undefined address");
+      expect_write(addr, 32'h5A5A_5A5A, 4'hF, DECERR, "undefined address");
+    end
+
+    // read-only registers
+    expect_write(REG_ID,        32'h0, 4'hF, SLVERR, "write to ID");
+    expect_write(REG_STATUS,    32'h0, 4'hF, SLVERR, "write to STATUS");
+    expect_write(REG_FAIL_MAP,  32'hFFFF_FFFF, 4'hF, SLVERR, "write to MBIST_FAIL_MAP");
+    expect_write(REG_CROSSINGS, 32'h1234, 4'hF, SLVERR, "write to CROSSINGS");
+    expect_read(REG_ID,        OKAY, ID_VALUE,      "ID after a write");
+    expect_read(REG_STATUS,    OKAY, 32'h0000_0001, "STATUS after a write");
+    expect_read(REG_FAIL_MAP,  OKAY, 32'd0,         "MBIST_FAIL_MAP after a write");
+    expect_read(REG_CROSSINGS, OKAY, 32'd0,         "CROSSINGS after a write");
+
+    // read-write registers with byte strobes
+    reg_write(REG_COEF_S1, 32'hAA11_2233);
+    expect_read(REG_COEF_S1, OKAY, 32'h0011_2233, "COEF_S1, bits 31:24 unused");
+    expect_write(REG_COEF_S1, 32'h4455_6677, 4'h2, OKAY, "COEF_S1 byte 1");
+    expect_read(REG_COEF_S1, OKAY, 32'h0011_6633, "COEF_S1 after WSTRB 0010");
+    expect_write(REG_COEF_S1, 32'h4455_6677, 4'h5, OKAY, "COEF_S1 bytes 0 and 2");
+    expect_read(REG_COEF_S1, OKAY, 32'h0055_6677, "COEF_S1 after WSTRB 0101");
+    expect_write(REG_COEF_S1, 32'h0000_0000, 4'h0, OKAY, "COEF_S1 without strobes");
+    expect_read(REG_COEF_S1, OKAY, 32'h0055_6677, "COEF_S1 after WSTRB 0000");
+    reg_write(REG_COEF_S2, 32'h00C3_B2A1);
+    reg_write(REG_COEF_S3, 32'hFF80_7F01);
+    expect_read(REG_COEF_S2, OKAY, 32'h00C3_B2A1, "COEF_S2");
+    expect_read(REG_COEF_S3, OKAY, 32'h0080_7F01, "COEF_S3");
+    reg_write(REG_ETA_WIN, 32'hFFFF_FFFF);
+    expect_read(REG_ETA_WIN, OKAY, 32'h0000_7F7F, "ETA_WIN, unused bits");
+    expect_write(REG_ETA_WIN, 32'h0000_1234, 4'h1, OKAY, "ETA_WIN byte 0");
+    expect_read(REG_ETA_WIN, OKAY, 32'h0000_7F34, "ETA_WIN after WSTRB 0001");
+    expect_write(REG_ETA_WIN, 32'h0000_2200, 4'h2, OKAY, "ETA_WIN byte 1");
+    expect_read(REG_ETA_WIN, OKAY, 32'h0000_2234, "ETA_WIN after WSTRB 0010");
+    reg_write(REG_LINK_MASK, 32'hFFFF_FFF5);
+    expect_read(REG_LINK_MASK, OKAY, 32'h0000_0005, "LINK_MASK, unused bits");
+    reg_write(REG_LINK_MASK, 32'd0);
+    for (int n = 0; n < 6; n++)
+      reg_write(REG_SEED_EN + 16'(4 * n), 32'h0101_0101 * (n + 3));
+    expect_write(REG_SEED_EN + 16'd8, 32'hFFFF_FFFF, 4'h8, OKAY, "SEED_EN word 2 byte 3");
+    for (int n = 0; n < 6; n++)
+      expect_read(REG_SEED_EN + 16'(4 * n), OKAY,
+                  (n == 2) ? 32'hFF05_0505 : 32'h0101_0101 * (n + 3), $sformatf("SEED_EN word %0d", n));
+    for (int n = 0; n < 6; n++)
+      reg_write(REG_SEED_EN + 16'(4 * n), 32'hFFFF_FFFF);
+
+    // CTRL
+    expect_write(REG_CTRL, CTRL_RUN, 4'hF, SLVERR, "RUN before TBL_LOADED");
+    expect_read(REG_CTRL, OKAY, 32'd0, "CTRL after a refused RUN");
+    expect_write(REG_CTRL, CTRL_TBL_LOADED, 4'h2, OKAY, "TBL_LOADED");
+    expect_read(REG_CTRL, OKAY, 32'd0, "CTRL, TBL_LOADED reads 0");
+    expect_read(REG_STATUS, OKAY, 32'h0000_0009, "STATUS with TBL_VALID");
+
+    // tables of the case, written per group and read back
+    load_case("axi");
+    apply_config();
+    apply_tables();
+    for (int g = 0; g < GROUPS; g++)
+      for (int t = 0; t < 5; t++)
+        for (int w = g + t; w < 256; w += 9)
+          if (table_written[g][t][w])
+            expect_read(table_address(g, t, w), OKAY, table_image[g][t][w], "table word of the case");
+
+    // tables in every group
+    for (int g = 0; g < GROUPS; g++)
+      for (int t = 0; t < 5; t++) begin
+        reg_write(table_address(g, t, 0),   {8'(g), 8'(t), 16'h0000} ^ 32'h8000_5A01);
+        reg_write(table_address(g, t, 255), {8'(g), 8'(t), 16'h00FF} ^ 32'h0F0F_A502);
+        reg_write(table_address(g, t, 101), {8'(g), 8'(t), 16'h0065} ^ 32'h3C3C_C303);
+      end
+    for (int g = 0; g < GROUPS; g++)
+      for (int t = 0; t < 5; t++) begin
+        expect_read(table_address(g, t, 0),   OKAY, {8'(g), 8'(t), 16'h0000} ^ 32'h8000_5A01, "table word 0");
+        expect_read(table_address(g, t, 255), OKAY, {8'(g), 8'(t), 16'h00FF} ^ 32'h0F0F_A502, "table word 255");
+        expect_read(table_address(g, t, 101), OKAY, {8'(g), 8'(t), 16'h0065} ^ 32'h3C3C_C303, "table word 101");
+      end
+    for (int g = 0; g < GROUPS; g++) begin
+      reg_write(table_address(g, g + 1, 7), 32'hFFFF_FFFF);
+      expect_write(table_address(g, g + 1, 7), 32'h0000_0000, 4'h5, OKAY, "table write WSTRB 0101");
+      expect_read(table_address(g, g + 1, 7), OKAY, 32'hFF00_FF00, "table word after WSTRB 0101");
+      expect_write(table_address(g, g + 1, 7), 32'h1200_0000, 4'h8, OKAY, "table write WSTRB 1000");
+      expect_read(table_address(g, g + 1, 7), OKAY, 32'h1200_FF00, "table word after WSTRB 1000");
+    end
+
+    // broadcast alias
+    for (int t = 0; t < 5; t++)
+      reg_write(TABLE_BCAST | 16'(t << 10) | 16'(33 << 2), 32'hB0CA_0000 | 32'(t));
+    for (int g = 0; g < GROUPS; g++)
+      for (int t = 0; t < 5; t++)
+        expect_read(table_address(g, t, 33), OKAY, 32'hB0CA_0000 | 32'(t), "broadcast word read from a group");
+    expect_read(TABLE_BCAST | 16'(33 << 2), SLVERR, 32'd0, "broadcast read");
+    expect_read(TABLE_BCAST | 16'(4 << 10), SLVERR, 32'd0, "broadcast read of M3");
+
+    // a read and a write offered at the same edge: the write goes first
+    fork
+      axi_write_ex(REG_COEF_S2, 32'h0012_3456, 4'hF, 0, 1'b0, bresp);
+      axi_read_ex(REG_COEF_S2, 0, 1'b0, data, rresp);
+    join
+    if (bresp != OKAY || rresp != OKAY || data != 32'h0012_3456)
+      fail($sformatf("write and read of COEF_S2 at one edge: read %08h (%s), write %s, expected the written value",
+                     data, resp_name(rresp), resp_name(bresp)));
+    if (ar_cycle <= b_cycle)
+      fail($sformatf("write and read at one edge: read address taken at edge %0d, write answered at %0d",
+                     ar_cycle, b_cycle));
+    fork
+      axi_write_ex(table_address(2, 3, 200), 32'hC0FF_EE00, 4'hF, 0, 1'b0, bresp);
+      axi_read_ex(table_address(2, 3, 200), 0, 1'b0, data, rresp);
+    join
+    if (bresp != OKAY || rresp != OKAY || data != 32'hC0FF_EE00)
+      fail($sformatf("write and read of a table word at one edge: read %08h (%s), write %s",
+                     data, resp_name(rresp), resp_name(bresp)));
+
+    // address without data and data without address
+    axi_write_split(REG_COEF_S3, 32'h0022_3344, 5, bresp);
+    if (bresp != OKAY)
+      fail("write with the address offered first: response not OKAY");
+    expect_read(REG_COEF_S3, OKAY, 32'h0022_3344, "COEF_S3 after a write with the address first");
+    axi_write_split(REG_COEF_S3, 32'h0055_6677, -4, bresp);
+    if (bresp != OKAY)
+      fail("write with the data offered first: response not OKAY");
+    expect_read(REG_COEF_S3, OKAY, 32'h0055_6677, "COEF_S3 after a write with the data first");
+
+    // back-pressure on B and R
+    axi_write_ex(REG_COEF_S3, 32'h0001_0203, 4'hF, 6, 1'b0, bresp);
+    if (bresp != OKAY)
+      fail("write with BREADY held low: response not OKAY");
+    axi_read_ex(REG_COEF_S3, 6, 1'b0, data, rresp);
+    if (rresp != OKAY || data != 32'h0001_0203)
+      fail($sformatf("read with RREADY held low: %08h %s", data, resp_name(rresp)));
+    axi_read_ex(16'h002C, 5, 1'b0, data, rresp);
+    if (rresp != DECERR)
+      fail("DECERR read with RREADY held low");
+
+    // no new address while a response waits
+    fork
+      axi_write_ex(REG_COEF_S1, 32'h0000_0011, 4'hF, 8, 1'b0, bresp);
+      begin
+        axi_edge();
+        axi_edge();
+        axi_read_ex(REG_COEF_S1, 0, 1'b0, data, rresp);
+      end
+    join
+    first_b = b_cycle;
+    if (ar_cycle <= first_b)
+      fail($sformatf("read address taken at edge %0d while the write response waited until %0d", ar_cycle, first_b));
+    if (data != 32'h0000_0011)
+      fail($sformatf("read behind a held write response gave %08h, expected the written 00000011", data));
+    fork
+      axi_read_ex(REG_COEF_S1, 8, 1'b0, data, rresp);
+      begin
+        axi_edge();
+        axi_edge();
+        axi_write_ex(REG_COEF_S1, 32'h0000_0022, 4'hF, 0, 1'b0, bresp);
+      end
+    join
+    first_r = r_cycle;
+    if (aw_cycle <= first_r)
+      fail($sformatf("write address taken at edge %0d while the read data waited until %0d", aw_cycle, first_r));
+    if (data != 32'h0000_0011)
+      fail($sformatf("held read gave %08h, expected 00000011 from before the write behind it", data));
+    expect_read(REG_COEF_S1, OKAY, 32'h0000_0022, "COEF_S1 after the write behind a held read");
+
+    // table access while running, with the case's crossings
+    apply_config();
+    tables_loaded();
+    case_start(0);
+    expect_read(table_address(0, 1, 0), SLVERR, 32'd0, "table read while running");
+    expect_write(table_address(0, 1, 0), 32'h0, 4'hF, SLVERR, "table write while running");
+    expect_write(TABLE_BCAST | 16'(1 << 10), 32'h0, 4'hF, SLVERR, "broadcast write while running");
+    expect_read(TABLE_BCAST | 16'(1 << 10), SLVERR, 32'd0, "broadcast read while running");
+    expect_read(REG_CTRL, OKAY, CTRL_RUN, "CTRL while running");
+    reg_read(REG_STATUS, value);
+    if (!value[ST_ACCEPTING] || value[ST_IDLE])
+      fail($sformatf("STATUS %08h while running, expected ACCEPTING and not IDLE", value));
+    case_finish();
+    case_check_registers();
+    expect_read(table_address(0, 1, 0), OKAY, {8'd0, 8'd1, 16'h0000} ^ 32'h8000_5A01,
+                "table word after the refused writes");
+
+    // silent links for the sticky and counting registers
+    reg_write(REG_LINK_ERR, 32'hFFFF_FFFF);
+    for (int n = 0; n < 4; n++)
+      reg_write(REG_ERR_CNT1 + 16'(4 * n), 32'd0);
+    reg_read(REG_CROSSINGS, count);
+    link_mode  = LINK_IDLE;
+    check_mode = CHECK_NULL;
+    reg_write(REG_CTRL, CTRL_RUN);
+    repeat (40) @(posedge clk);
+    reg_write(REG_CTRL, 32'd0);
+    wait_idle("RUN cleared on silent links");
+    repeat (4) @(posedge clk);
+    check_mode = CHECK_NONE;
+    reg_read(REG_CROSSINGS, value);
+    count = value - count;
+
+    if (count < 8)
+      fail($sformatf("CROSSINGS %0d after running on silent links", count));
+    expect_read(REG_LINK_ERR, OKAY, 32'h0000_1111, "LINK_ERR after silent links");
+    for (int n = 0; n < 4; n++)
+      expect_read(REG_ERR_CNT1 + 16'(4 * n), OKAY, count, $sformatf("ERR_CNT%0d after silent links", n + 1));
+    reg_write(REG_LINK_ERR, 32'h0000_0001);
+    expect_read(REG_LINK_ERR, OKAY, 32'h0000_1110, "LINK_ERR after W1C of bit 0");
+    expect_write(REG_LINK_ERR, 32'h0000_FFFF, 4'h2, OKAY, "LINK_ERR W1C byte 1");
+    expect_read(REG_LINK_ERR, OKAY, 32'h0000_0010, "LINK_ERR after W1C of byte 1");
+    reg_write(REG_LINK_ERR, 32'h0000_0000);
+    expect_read(REG_LINK_ERR, OKAY, 32'h0000_0010, "LINK_ERR after writing 0");
+    reg_write(REG_LINK_ERR, 32'hFFFF_FFFF);
+    expect_read(REG_LINK_ERR, OKAY, 32'h0000_0000, "LINK_ERR after W1C of all");
+    reg_write(REG_ERR_CNT1 + 16'd4, 32'h0000_0000);
+    expect_read(REG_ERR_CNT1 + 16'd4, OKAY, 32'd0, "ERR_CNT2 after a write");
+    expect_read(REG_ERR_CNT1, OKAY, count, "ERR_CNT1 after writing ERR_CNT2");
+    reg_write(REG_ERR_CNT1, 32'hFFFF_FFFF);
+    expect_read(REG_ERR_CNT1, OKAY, 32'd0, "ERR_CNT1 after a write of ones");
+    expect_read(REG_CROSSINGS, OKAY, value, "CROSSINGS after the counter writes");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run mbist
+  // --------------------------------------------------------------------------
+
+  // An MBIST start and a RUN write meet in the core: exactly one of them may
+  // win, and a RUN write that wins makes the start refused.
+  task automatic start_against_run(input int trial);
+    logic [31:0] status;
+    logic [1:0]  resp;
+    bit          run_taken;
+    bit          mbist_taken;
+
+    // idle, without MBIST and its DONE, at another divider phase each trial
+    core_reset_pulse(4 + trial % 2, 1.3);
+    wait_axi_ready();
+    tables_loaded();
+    check_mode = CHECK_NULL;
+    fork
+      mbist_start(4'b0000);
+      begin
+        // Update-DR is two tck cycles after the falling edge of the last shift
+        repeat (5) @(tap_shift_dr);
+        @(negedge tck);
+        #(2.0 * tck_period + real'(trial - 6) * clk_period + 0.6);
+        axi_write_ex(REG_CTRL, CTRL_RUN, 4'hF, 0, 1'b0, resp);
+      end
+    join
+    repeat (24) @(posedge clk);
+    read_status(status);
+    run_taken   = (resp == OKAY);
+    mbist_taken = status[ST_BUSY] || status[ST_DONE];
+    if (run_taken == mbist_taken)
+      fail($sformatf("start against RUN, offset %0d: RUN write %s and STATUS %08h, exactly one may win",
+                     trial - 6, resp_name(resp), status));
+    if (run_taken && !status[ST_REFUSED])
+      fail($sformatf("start against RUN, offset %0d: RUN taken but the start not refused (STATUS %08h)",
+                     trial - 6, status));
+    if (run_taken)
+      start_run_wins++;
+    if (mbist_taken)
+      start_mbist_wins++;
+  endtask
+
+  int start_run_wins   = 0;
+  int start_mbist_wins = 0;
+
+  task automatic run_mbist();
+    logic [31:0] value;
+    logic [31:0] out;
+    logic [3:0]  captured_ir;
+    logic [4:0]  captured;
+    logic [23:0] tap_status;
+    int          seen;
+
+    power_on_reset();
+
+    // TAP
+    tap_dr_scan(32, 32'h0, out);
+    if (out != IDCODE_VALUE)
+      fail($sformatf("IDCODE after Test-Logic-Reset %08h, expected %08h", out, IDCODE_VALUE));
+    tap_ir_scan(IR_BYPASS, captured_ir);
+    if (captured_ir != IR_CAPTURE)
+      fail($sformatf("Capture-IR gave %04b", captured_ir));
+    tap_dr_scan(8, 32'h0000_00B6, out);
+    if (out[7:0] != 8'h6C)
+      fail($sformatf("BYPASS shifted 10110110 out as %08b, expected 01101100", out[7:0]));
+    tap_ir_scan(4'b0011, captured_ir);
+    tap_dr_scan(8, 32'h0000_0049, out);
+    if (out[7:0] != 8'h92)
+      fail($sformatf("undefined instruction 0011 shifted %08b, expected BYPASS 10010010", out[7:0]));
+    tap_read_idcode("IDCODE selected");
+    tap_reset_by_tms();
+    tap_dr_scan(32, 32'h0, out);
+    if (out != IDCODE_VALUE)
+      fail($sformatf("IDCODE after five TMS-high cycles %08h", out));
+    mbist_status_scan(tap_status);
+    if (tap_status != 24'd0)
+      fail($sformatf("MBIST_STATUS %06h before any start", tap_status));
+    mbist_ctrl_scan(5'b00000, captured);
+    if (captured != 5'd0)
+      fail($sformatf("MBIST_CTRL captured %05b before any start", captured));
+    expect_read(REG_STATUS, OKAY, 32'h0000_0001, "STATUS before MBIST");
+
+    // every group
+    mbist_run_checked(4'b0000, "MBIST of every group");
+    for (int g = 0; g < GROUPS; g++)
+      check_tables_zero(g, "table word after March C-");
+    expect_write(REG_CTRL, CTRL_RUN, 4'hF, SLVERR, "RUN after MBIST before TBL_LOADED");
+
+    // An update while the request is pending must be ignored. Holding clk
+    // keeps the first request unacknowledged while the second scan runs.
+    load_case("mbist");
+    apply_tables();
+    clock_hold = 1'b1;
+    mbist_ctrl_scan(5'b10101, captured);
+    mbist_ctrl_scan(5'b01011, captured);
+    if (captured != 5'b10101)
+      fail($sformatf("MBIST_CTRL captured %05b with the request pending, expected 10101", captured));
+    #(2.0 * tck_period);
+    clock_hold = 1'b0;
+    wait_status(ST_BUSY, 1'b1, 40, "MBIST of group 1", seen);
+
+    // a start while MBIST runs
+    mbist_start(4'b1010);
+    wait_status(ST_REFUSED, 1'b1, 40, "MBIST start while MBIST runs", seen);
+    read_status(value);
+    if (!value[ST_BUSY])
+      fail($sformatf("STATUS %08h: the running MBIST stopped at a refused start", value));
+    wait_mbist_done("MBIST of group 1", seen);
+    expect_read(REG_STATUS, OKAY, 32'h0000_0061, "STATUS after MBIST with a refused start");
+    expect_read(REG_FAIL_MAP, OKAY, 32'd0, "MBIST_FAIL_MAP of group 1");
+    mbist_status_scan(tap_status);
+    if (tap_status != 24'h000003)
+      fail($sformatf("MBIST_STATUS %06h, expected DONE and REFUSED", tap_status));
+    mbist_ctrl_scan(5'b00000, captured);
+    if (captured != 5'b10100)
+      fail($sformatf("MBIST_CTRL captured %05b, expected group select 1010 held and no request", captured));
+    for (int g = 0; g < GROUPS; g++)
+      if (g == 1)
+        check_tables_zero(g, "group 1 table word after its MBIST");
+      else
+        check_tables_loaded(g, "table word of a group outside the MBIST selection");
+
+    // a select of no existing group runs every group
+    mbist_run_checked(4'(1 << GROUPS), "MBIST selecting only a missing group");
+    for (int g = 0; g < GROUPS; g++)
+      check_tables_zero(g, "table word after MBIST of a missing group");
+
+    // start against a RUN write, over the cycles around the start
+    for (int trial = 0; trial < 24; trial++)
+      start_against_run(trial);
+    if (start_run_wins == 0 || start_mbist_wins == 0)
+      fail($sformatf("start against RUN: RUN won %0d and MBIST %0d trials, the sweep missed the meeting",
+                     start_run_wins, start_mbist_wins));
+    else
+      note($sformatf("start against RUN: RUN won %0d and MBIST %0d trials", start_run_wins, start_mbist_wins));
+
+    // tables reloaded, traffic, and a start refused while running
+    core_reset_pulse(4, 1.3);
+    wait_axi_ready();
+    case_configure();
+    case_start(0);
+    mbist_start(4'b0000);
+    wait_status(ST_REFUSED, 1'b1, 40, "MBIST start while running", seen);
+    read_status(value);
+    if (value[ST_BUSY] || !value[ST_TBL_VALID] || !value[ST_ACCEPTING])
+      fail($sformatf("STATUS %08h after a start refused while running", value));
+    mbist_status_scan(tap_status);
+    if (!tap_status[MS_REFUSED] || tap_status[MS_BUSY])
+      fail($sformatf("MBIST_STATUS %06h after a start refused while running", tap_status));
+    case_finish();
+    case_check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run resets
+  // --------------------------------------------------------------------------
+
+  task automatic expect_no_mbist(input string what);
+    logic [31:0] status;
+    for (int i = 0; i < 3; i++) begin
+      read_status(status);
+      if (status[ST_BUSY] || status[ST_DONE])
+        fail($sformatf("%s: STATUS %08h, an MBIST ran", what, status));
+      repeat (6) @(posedge clk);
+    end
+  endtask
+
+  task automatic read_across_reset(input logic [15:0] addr, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    wait (!rst_n);
+    #(clk_period);
+    axi_read_ex(addr, 0, 1'b1, data, resp);
+    check_first_access(ar_cycle, what);
+    if (resp != OKAY || data != want)
+      fail($sformatf("%s: read of %04h gave %08h %s, expected %08h", what, addr, data, resp_name(resp), want));
+  endtask
+
+  // A transfer taken just before rst_n falls gets no response, also after
+  // the AXI logic has left reset.
+  task automatic access_cut_by_reset(input bit is_write, input logic [15:0] addr, input logic [31:0] data);
+    int edges = 0;
+    axi_edge();
+    #(drive_delay);
+    if (is_write) begin
+      s_axi_awaddr  = addr;
+      s_axi_wdata   = data;
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+      s_axi_bready  = 1'b1;
+    end else begin
+      s_axi_araddr  = addr;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready  = 1'b1;
+    end
+    do begin
+      axi_edge();
+      edges++;
+      if (edges > axi_timeout) begin
+        fail($sformatf("access to %04h before the reset not accepted", addr));
+        finish_bench();
+      end
+    end while (!(is_write ? smp_awready : smp_arready));
+    #(drive_delay);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    assert_core_reset();
+    #(4.0 * clk_period);
+    release_core_reset();
+    repeat (48) begin
+      @(posedge clk);
+      if (phase_seen && (smp_bvalid || smp_rvalid))
+        fail($sformatf("%s of %04h cut by rst_n got a response after the reset", is_write ? "write" : "read", addr));
+    end
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic check_after_core_reset(input string what);
+    expect_read(REG_STATUS,    OKAY, 32'h0000_0001, {what, ": STATUS"});
+    expect_read(REG_CTRL,      OKAY, 32'd0,         {what, ": CTRL"});
+    expect_read(REG_CROSSINGS, OKAY, 32'd0,         {what, ": CROSSINGS"});
+    expect_read(REG_LINK_ERR,  OKAY, 32'd0,         {what, ": LINK_ERR"});
+    expect_read(REG_LINK_MASK, OKAY, 32'd0,         {what, ": LINK_MASK"});
+    expect_read(REG_COEF_S1,   OKAY, 32'd0,         {what, ": COEF_S1"});
+    expect_read(REG_FAIL_MAP,  OKAY, 32'd0,         {what, ": MBIST_FAIL_MAP"});
+    expect_write(REG_CTRL, CTRL_RUN, 4'hF, SLVERR, {what, ": RUN before TBL_LOADED"});
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] out;
+    logic [3:0]  captured_ir;
+    logic [23:0] tap_status;
+    logic [4:0]  captured;
+    int          seen;
+    real         offset;
+
+    power_on_reset();
+    load_case("resets");
+    case_configure();
+
+    // rst_n alone in mid-traffic, at its minimum length
+    case_start(0);
+    wait (cycle >= stream_base + 4 * (lead_in + 6));
+    fork
+      core_reset_pulse(4, 0.4);
+      read_across_reset(REG_ETA_WIN, 32'h0000_7F7F, "AXI read offered during rst_n");
+    join
+    link_mode = LINK_IDLE;
+    session_end();
+    check_after_core_reset("after rst_n in mid-traffic");
+
+    // traffic again, on the tables that the reset kept
+    apply_config();
+    tables_loaded();
+    case_start(0);
+
+    // trst_n alone in mid-traffic, then an instruction scan from its first tck cycle
+    wait (cycle >= stream_base + 4 * (lead_in + 4));
+    tap_trst_pulse(2.0 * tck_period, 1'b0);
+    tap_ir_scan(IR_BYPASS, captured_ir);
+    if (captured_ir != IR_CAPTURE)
+      fail($sformatf("instruction scan from the first tck cycle after trst_n captured %04b", captured_ir));
+    tap_dr_scan(4, 32'h0000_000D, out);
+    if (out[3:0] != 4'b1010)
+      fail($sformatf("BYPASS after the first scan from trst_n shifted %04b, expected 1010", out[3:0]));
+    tap_read_idcode("IDCODE after trst_n in mid-traffic");
+    case_finish();
+    case_check_registers();
+
+    // trst_n during a scan of MBIST_CTRL: the scan is lost
+    tap_select(IR_MBIST_CTRL);
+    tap_step(1'b1, 1'b0, 1'b0, out[0]);
+    tap_step(1'b0, 1'b0, 1'b0, out[0]);
+    tap_step(1'b0, 1'b0, 1'b0, out[0]);
+    tap_step(1'b0, 1'b1, 1'b0, out[0]);
+    tap_step(1'b0, 1'b0, 1'b0, out[0]);
+    tap_trst_pulse(2.0 * tck_period, 1'b0);
+    tap_dr_scan(32, 32'h0, out);
+    if (out != IDCODE_VALUE)
+      fail($sformatf("DR scan after trst_n cut a scan: %08h, expected IDCODE from Test-Logic-Reset", out));
+    expect_no_mbist("MBIST_CTRL scan cut by trst_n");
+
+    // AXI transfers cut by rst_n
+    access_cut_by_reset(1'b1, REG_COEF_S1, 32'h0011_2233);
+    expect_read(REG_COEF_S1, OKAY, 32'd0, "COEF_S1 after a write cut by rst_n");
+    access_cut_by_reset(1'b0, REG_ID, 32'd0);
+    expect_read(REG_ID, OKAY, ID_VALUE, "ID after a read cut by rst_n");
+    begin
+      int w;
+      w = written_word(1, 3, 2);
+      access_cut_by_reset(1'b1, table_address(1, 3, w), table_image[1][3][w]);
+    end
+    check_after_core_reset("after a table write cut by rst_n");
+    apply_config();
+
+    // trst_n alone during MBIST
+    mbist_start(4'b0000);
+    wait_status(ST_BUSY, 1'b1, 40, "MBIST start for the trst_n test", seen);
+    repeat (300) @(posedge clk);
+    tap_trst_pulse(2.0 * tck_period, 1'b0);
+    tap_read_idcode("IDCODE after trst_n during MBIST");
+    wait_mbist_done("MBIST across trst_n", seen);
+    expect_read(REG_STATUS, OKAY, 32'h0000_0021, "STATUS after MBIST across trst_n");
+    mbist_status_scan(tap_status);
+    if (tap_status != 24'h000001)
+      fail($sformatf("MBIST_STATUS %06h after MBIST across trst_n, expected DONE alone", tap_status));
+
+    // status and control while the TAP sees the core in reset
+    @(posedge clk);
+    #(0.4);
+    assert_core_reset();
+    #(3.0 * tck_period);
+    mbist_status_scan(tap_status);
+    if (tap_status != 24'h000008)
+      fail($sformatf("MBIST_STATUS %06h while rst_n is low, expected CORE_RESET alone", tap_status));
+    mbist_ctrl_scan(5'b00001, captured);
+    mbist_status_scan(tap_status);
+    if (tap_status != 24'h000008)
+      fail($sformatf("MBIST_STATUS %06h after an update while rst_n is low", tap_status));
+    @(posedge clk);
+    #(0.4);
+    release_core_reset();
+    #(3.0 * tck_period);
+    wait_axi_ready();
+    expect_no_mbist("start written while rst_n was low");
+    mbist_status_scan(tap_status);
+    if (tap_status != 24'd0)
+      fail($sformatf("MBIST_STATUS %06h after rst_n, expected 0", tap_status));
+
+    // rst_n held across Update-DR of MBIST_CTRL
+    fork
+      mbist_ctrl_scan(5'b00001, captured);
+      begin
+        repeat (3) @(tap_shift_dr);
+        @(posedge clk);
+        #(0.4);
+        assert_core_reset();
+        @(tap_update_dr);
+        #(60.0);
+        @(posedge clk);
+        #(0.4);
+        release_core_reset();
+      end
+    join
+    #(3.0 * tck_period);
+    wait_axi_ready();
+    expect_no_mbist("Update-DR of MBIST_CTRL while rst_n was low");
+
+    // rst_n pulse early in the scan: the update comes after the flag clears
+    fork
+      mbist_ctrl_scan(5'b00001, captured);
+      begin
+        @(tap_shift_dr);
+        core_reset_pulse(4, 0.4);
+      end
+    join
+    wait_axi_ready();
+    wait_status(ST_BUSY, 1'b1, 20, "MBIST_CTRL update after a short rst_n during the scan", seen);
+    wait_mbist_done("MBIST after a short rst_n", seen);
+
+    // rst_n during a scan of MBIST_STATUS, after its capture
+    fork
+      mbist_status_scan(tap_status);
+      begin
+        repeat (6) @(tap_shift_dr);
+        core_reset_pulse(4, 0.4);
+      end
+    join
+    if (!tap_status[MS_DONE])
+      fail($sformatf("MBIST_STATUS %06h: DONE captured before rst_n was lost", tap_status));
+    mbist_status_scan(tap_status);
+    if (tap_status != 24'd0)
+      fail($sformatf("MBIST_STATUS %06h after rst_n, expected 0", tap_status));
+
+    // rst_n low at Capture-DR of MBIST_STATUS
+    fork
+      mbist_status_scan(tap_status);
+      begin
+        @(posedge tck);
+        #(7.0);
+        assert_core_reset();
+        #(tck_period + 33.0);
+        release_core_reset();
+      end
+    join
+    if (tap_status != 24'h000008)
+      fail($sformatf("MBIST_STATUS %06h captured while the core was in reset, expected CORE_RESET alone", tap_status));
+    wait_axi_ready();
+
+    // rst_n in each core cycle of the start handshake
+    for (int k = 0; k < 56; k++) begin
+      offset = 0.5 + 0.9 * (k % 3);
+      fork
+        mbist_ctrl_scan(5'b00001, captured);
+        begin
+          @(tap_update_dr);
+          #(real'(k) * clk_period + offset);
+          assert_core_reset();
+          #(4.0 * clk_period);
+          release_core_reset();
+        end
+      join
+      #(3.0 * tck_period);
+      wait_axi_ready();
+      expect_no_mbist($sformatf("rst_n %0d core cycles after Update-DR of the start", k));
+      if (k % 4 == 3) begin
+        mbist_status_scan(tap_status);
+        if (tap_status != 24'd0)
+          fail($sformatf("MBIST_STATUS %06h after rst_n %0d cycles into the handshake", tap_status, k));
+      end
+    end
+    mbist_start(4'b0000);
+    wait_status(ST_BUSY, 1'b1, 20, "MBIST start after the handshake resets", seen);
+    core_reset_pulse(4, 2.2);
+    wait_axi_ready();
+    expect_no_mbist("rst_n during MBIST");
+
+    // both resets together at their minimum lengths, in mid-traffic
+    apply_config();
+    apply_tables();
+    tables_loaded();
+    case_start(0);
+    wait (cycle >= stream_base + 4 * (lead_in + 5));
+    fork
+      tap_trst_pulse(2.0 * tck_period, 1'b1);
+      read_across_reset(REG_STATUS, 32'h0000_0001, "AXI read offered during both resets");
+    join
+    tap_read_idcode("IDCODE from the first tck cycle after both resets");
+    link_mode = LINK_IDLE;
+    session_end();
+    check_after_core_reset("after both resets");
+    apply_config();
+    tables_loaded();
+    case_start(0);
+    case_finish();
+    case_check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run phase
+  // --------------------------------------------------------------------------
+
+  task automatic run_phase();
+    real  assert_offset [6] = '{0.4, 1.9, 2.7, 3.6, 4.8, 5.8};
+    real  release_offset [6] = '{5.6, 0.9, 4.2, 2.3, 3.4, 1.2};
+    int   length [6] = '{4, 5, 6, 7, 9, 12};
+    logic [31:0] value;
+    logic [1:0]  resp;
+
+    power_on_reset();
+    for (int i = 0; i < 6; i++) begin
+      repeat (i % 2) @(posedge clk);
+      fork
+        begin
+          @(posedge clk);
+          #(assert_offset[i]);
+          assert_core_reset();
+          repeat (length[i]) @(posedge clk);
+          #(release_offset[i]);
+          release_core_reset();
+        end
+        read_across_reset(REG_ETA_WIN, 32'h0000_7F7F, $sformatf("phase reset %0d, read offered in reset", i));
+      join
+      reg_write(REG_ETA_WIN, {17'd0, 7'(i + 1), 1'b0, 7'(3 * i + 5)});
+      reg_write(REG_COEF_S1, 32'h0010_2030 + 32'(i));
+      note($sformatf("phase reset %0d: rst_n low %0.2f ns after an edge for %0d cycles, read taken %0d cycles after the release",
+                     i, assert_offset[i], length[i], ar_cycle - rst_rise_cycle));
+      expect_read(REG_ETA_WIN, OKAY, {17'd0, 7'(i + 1), 1'b0, 7'(3 * i + 5)}, $sformatf("phase reset %0d, ETA_WIN", i));
+      expect_read(REG_COEF_S1, OKAY, 32'h0010_2030 + 32'(i), $sformatf("phase reset %0d, COEF_S1", i));
+      expect_read(REG_ID, OKAY, ID_VALUE, $sformatf("phase reset %0d, ID", i));
+      axi_write_ex(REG_COEF_S2, 32'h0000_0100 * (i + 1), 4'hF, i, 1'b0, resp);
+      if (resp != OKAY)
+        fail($sformatf("phase reset %0d: COEF_S2 write with BREADY held gave %s", i, resp_name(resp)));
+      axi_read_ex(REG_COEF_S2, i, 1'b0, value, resp);
+      if (resp != OKAY || value != 32'h0000_0100 * (i + 1))
+        fail($sformatf("phase reset %0d: COEF_S2 %08h with held ready", i, value));
+    end
+  endtask
