@@ -30,7 +30,7 @@ include tools/tools.mk
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 STAGE_DEPS  = flow/settings.tcl flow/open.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan taps scan pdn place detail reports picture check sim reset-x equiv clean
+.PHONY: all ci synth floorplan taps scan pdn place detail reports picture check sim reset-x equiv clean
 
 all: reports check
 
@@ -118,6 +118,20 @@ reset-x:
 
 equiv: $(FLOW_DIR)/synth.v
 	$(call run_equivalence,$(FLOW_DIR)/equiv,$(FLOW_DIR)/synth.v,$(FLOW_DIR)/synth_stages,$(RTL_FILES))
+
+# ------------------------------------------------------------------------------
+#  Continuous integration
+# ------------------------------------------------------------------------------
+
+# Model and cases, sign-off of the sources, the flow at full size through
+# detailed placement with its checks, and the constraints on the placed DEF.
+ci:
+	python3 -m model.test_model
+	python3 tests/gen_cases.py --check
+	signoff run signoff/msp.toml --only lock,design,bench,mutants
+	$(MAKE) reports check reset-x equiv
+	python3 scripts/check_pending.py $(FLOW_DIR)/reports/placed_summary.rpt signoff/pending
+	signoff run signoff/msp.toml --early $(FLOW_DIR)/detail.def
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -644,12 +644,18 @@ SRAM macro                                 416.64 x 118.78 um, 49,488.5 um2
 Macro area, 15 SRAMs                       742,328 um2
 Scan swap, ``sg13g2_dfrbpq_1`` to          +14.5 um2 a flop (48.99 to 63.50 um2)
 ``sg13g2_sdfrbpq_1``
-Core area                                  (cell area + macro area) / 0.62
-Core width, height                         sqrt(1.6 x area), width / 1.6
-Provisional core                           2,990 x 1,870 um (5.59 mm2)
-Cell area that the provisional core fits   2.72 mm2 at 62%
-Die margin                                 20 um on each side for the
-                                           pins and the supply ring
+Cells and macros at the start of           2,795,334 um2 (runs, P3)
+placement
+Core area                                  (cells and macros) / 0.62
+                                           = 4,508,603 um2
+Core height                                sqrt(area / 1.6) = 1,678.6 um,
+                                           444 rows of 3.78 um = 1,678.32 um
+Core width                                 area / height = 2,686.4 um,
+                                           5,597 sites of 0.48 um = 2,686.56 um
+Die margin                                 10.08 um across (21 sites) and
+                                           11.34 um upward (3 rows), for the
+                                           pins, so that the tracks meet the
+                                           cell grid
 =========================================  ====================================
 
 Regions
@@ -675,21 +681,23 @@ South-west corner   AXI, TAP, MBIST sequencer, clocks and resets
 ==================  ====================================================
 
 A row of five macros with four 40 um channels is 5 x 416.64 + 4 x 40 =
-2,243.2 um long, which leaves (2,990 - 2,243.2) / 2 = 373.4 um for each of
-the west and east zones. The window table sits in the middle of its row. The
-three rows take 3 x 118.78 = 356.3 um of the height and their four 40 um
-halos facing the bands take 160 um, so the three bands share
-1,870 - 356.3 - 160 = 1,353.7 um, or 451 um each. The four units of a group
-sit side by side along their row, about 560 um apart, each beside its slot
-of the five macros. Soft placement blockages keep the channels between the
+2,243.2 um long, which leaves (2,686.56 - 2,243.2) / 2 = 221.7 um for each
+of the west and east zones, 181.7 um of it beside the macros' halos. The
+window table sits in the middle of its row. The three rows take
+3 x 118.78 = 356.3 um of the height and their four 40 um halos facing the
+bands take 160 um, so the three bands share 1,678.32 - 356.3 - 160 =
+1,162 um, or 387 um each. The four units of a group sit side by side along
+their row, about 560 um apart, each beside its slot of the five macros. Soft placement blockages keep the channels between the
 macros free of logic. The south pins lie outside the span of SRAM row 2.
 
 Pins
 ----
 
-The station links (260 pins) are placed on the west edge, the muon output
-(34 pins) on the east edge, and the AXI, clock, reset, TAP and scan pins
-(188 pins) on the south edge, west of SRAM row 2's span. Signals route on
+The station links (260 pins) are placed on the west edge and the muon
+output (34 pins) on the east edge. On the south edge, the AXI, clock, reset,
+TAP and test control pins (124 pins) lie west of SRAM row 2's span and the 64
+scan pins east of it. The chains are stitched by location, so their ends may
+sit anywhere. Signals route on
 Metal1 to TopMetal1, and TopMetal2 carries power only.
 
 Power grid

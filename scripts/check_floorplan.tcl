@@ -449,6 +449,31 @@ if {$stitched == 0} {
 }
 
 # ------------------------------------------------------------------------------
+#  Supplies
+# ------------------------------------------------------------------------------
+
+# Every supply pin of every cell and macro sits on a net of its own kind.
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ne "POWER" && $kind ne "GROUND"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} {
+            if {$open_supplies < 5} {
+                puts "      [$inst getName]/[[$iterm getMTerm] getName] not on a $kind net"
+            }
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies == 0} {
+    pass "every supply pin on its supply net"
+} else {
+    miss "$open_supplies supply pins not on a supply net"
+}
+
+# ------------------------------------------------------------------------------
 #  Verdict
 # ------------------------------------------------------------------------------
 
