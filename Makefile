@@ -128,7 +128,7 @@ equiv: $(FLOW_DIR)/synth.v
 ci:
 	python3 -m model.test_model
 	python3 tests/gen_cases.py --check
-	signoff run signoff/msp.toml --only lock,design,bench,mutants
+	signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) reports check reset-x equiv
 	python3 scripts/check_pending.py $(FLOW_DIR)/reports/placed_summary.rpt signoff/pending
 	signoff run signoff/msp.toml --early $(FLOW_DIR)/detail.def

@@ -1228,6 +1228,22 @@
       fail($sformatf("MBIST_STATUS %06h captured while the core was in reset, expected CORE_RESET alone", tap_status));
     wait_axi_ready();
 
+    // rst_n asserted only once the TAP has passed Select-DR-Scan, so the
+    // capture must still see the flag that the assertion sets at once
+    fork
+      mbist_status_scan(tap_status);
+      begin
+        wait (tap_state == TAP_CAPTURE_DR);
+        #(7.0);
+        assert_core_reset();
+        #(4.0 * clk_period);
+        release_core_reset();
+      end
+    join
+    if (tap_status != 24'h000008)
+      fail($sformatf("MBIST_STATUS %06h with rst_n asserted in Capture-DR, expected CORE_RESET alone", tap_status));
+    wait_axi_ready();
+
     // rst_n in each core cycle of the start handshake
     for (int k = 0; k < 56; k++) begin
       offset = 0.5 + 0.9 * (k % 3);

@@ -492,6 +492,10 @@ def link_errors():
     return scenario
 
 
+def shares_any(first, second):
+    return model.shares_segment(first, second) if first.valid and second.valid else False
+
+
 def abc_content(rng, variant):
     """Two close muons: the units make A, B and C from segments 0 and 1."""
     content = {1: [segment_word(10, 40, 0, 1000), segment_word(9, 40, 32, 1016)],
@@ -522,10 +526,97 @@ def abc_tables(rng):
     return windows, momentum
 
 
+# Directed crossings for single units. Lone segments sit 180 apart in phi with
+# no bend, so they seed units but never match, and the tracks lie above them.
+DIRECTED_ETA  = 70
+TRACK_PHI     = 3200
+EDGE_BEND     = 8
+STATION3_BEND = 20
+
+
+def lone_segments(phis, quality, count):
+    return [segment_word(quality, DIRECTED_ETA, 0, next(phis)) for _ in range(count)]
+
+
+def lone_phis():
+    return iter(range(100, 3000, 180))
+
+
+def window_widths(windows, station, bend):
+    address = (station - 1) << 6 | (bend & 0xFF) >> 5 << 3 | DIRECTED_ETA >> 4
+    return [model.bits(windows[address], 10 * number + 9, 10 * number) for number in range(3)]
+
+
+def pair_content(pair):
+    """Unit 3 sees segments 2p and 2p + 1 in window in every other station,
+    the even one nearer. Unit 4 seeds on the odd ones, so the two tracks share
+    a segment when unit 3 takes an odd one."""
+    phis = lone_phis()
+    near, far = TRACK_PHI + 200, TRACK_PHI + 210
+    content = {1: lone_segments(phis, 15, 3)
+               + [segment_word(14, DIRECTED_ETA, 0, near), segment_word(13, DIRECTED_ETA, 0, far)]
+               + lone_segments(phis, 12, 1)}
+    for station in (2, 3, 4):
+        words = lone_segments(phis, 12, 4)
+        words[2 * pair:2 * pair] = [segment_word(1, DIRECTED_ETA, 0, near),
+                                    segment_word(1, DIRECTED_ETA, 0, far)]
+        content[station] = words
+    return content
+
+
+def edge_content(windows, coefficients):
+    """Units 8 to 11 seed on station 1 with matches in stations 3 and 4 only.
+    The station 3 segment lies on the low edge of its window, so a prediction
+    one step higher loses the track."""
+    phis = lone_phis()
+    content = {1: lone_segments(phis, 15, 2), 2: lone_segments(phis, 15, 6), 3: [], 4: []}
+    widths = window_widths(windows, 1, EDGE_BEND)
+    for track in range(4):
+        phi = TRACK_PHI + 200 * track
+        seed = model.Segment(1, 0, 14, DIRECTED_ETA, EDGE_BEND, phi)
+        edge = model.predict_phi(seed, coefficients[1, 3]) - widths[1]
+        centre = model.predict_phi(seed, coefficients[1, 4])
+        content[1].append(segment_word(14, DIRECTED_ETA, EDGE_BEND, phi))
+        content[3].append(segment_word(1, DIRECTED_ETA, EDGE_BEND, edge))
+        content[4].append(segment_word(1, DIRECTED_ETA, EDGE_BEND, centre))
+    return content
+
+
+def station3_phis(coefficients):
+    seed = model.Segment(3, 1, 14, DIRECTED_ETA, STATION3_BEND, TRACK_PHI + 400)
+    return {3: seed.phi, 2: model.predict_phi(seed, coefficients[3, 2]),
+            4: model.predict_phi(seed, coefficients[3, 4])}
+
+
+def station3_content(coefficients):
+    """Unit 11 takes a station 3 seed, rank 11, that matches stations 2 and 4
+    only, so its track reads M3 alone."""
+    phis = lone_phis()
+    track = station3_phis(coefficients)
+    content = {1: lone_segments(phis, 15, 5), 2: lone_segments(phis, 15, 5),
+               3: lone_segments(phis, 15, 1), 4: []}
+    content[3].append(segment_word(14, DIRECTED_ETA, STATION3_BEND, track[3]))
+    content[2].append(segment_word(2, DIRECTED_ETA, STATION3_BEND, track[2]))
+    content[4].append(segment_word(2, DIRECTED_ETA, STATION3_BEND, track[4]))
+    return content
+
+
+def station3_entry(momentum, coefficients):
+    # A pT above any standard entry marks the word that only M3 can give.
+    track = station3_phis(coefficients)
+    index = model.momentum_index(track[3] - track[2], track[4] - track[3])
+    shift = 16 * (index & 1)
+    word = momentum[3][index >> 1] & ~(0xFFFF << shift)
+    momentum[3][index >> 1] = word | entry_word(511, 1, 15) << shift
+
+
 def occupancy():
     scenario = Scenario("occupancy", 1005, first_crossing=0x123)
     scenario.configure(eta_win=0x0403)
-    scenario.broadcast_tables(*abc_tables(scenario.rng))
+    coefficients = lever_coefficients()
+    windows, momentum = abc_tables(scenario.rng)
+    station3_entry(momentum, coefficients)
+    scenario.broadcast_tables(windows, momentum)
 
     rng = scenario.rng
     abc_slots = []
@@ -545,11 +636,31 @@ def occupancy():
             content[station] = words
         scenario.add(content)
 
+    pair_slots = [scenario.add(pair_content(pair)) for pair in range(3)]
+    edge_slot = scenario.add(edge_content(windows, coefficients))
+    station3_slot = scenario.add(station3_content(coefficients))
+
     def check(scenario):
         crossings = scenario.real()
         removed = 0
+        for number in pair_slots:
+            candidates = scenario.real()[number].candidates
+            require([candidate.valid for candidate in candidates[:5]] == [False] * 3 + [True] * 2,
+                    "pair crossing %d: units 0 to 4 %s" % (number, candidates[:5]))
+            require(not shares_any(candidates[3], candidates[4]), "pair crossing %d shares" % number)
+        for candidate in crossings[edge_slot].candidates[8:]:
+            require(candidate.valid and sorted(candidate.matches) == [3, 4],
+                    "edge crossing, unit %d" % candidate.unit)
+        unit11 = crossings[station3_slot].candidates[11]
+        require(unit11.seed.station == 3 and unit11.patterns == [3] and unit11.pt == 511,
+                "station 3 crossing, unit 11 %s" % unit11)
+        directed = pair_slots + [edge_slot, station3_slot]
         for number, crossing in enumerate(crossings):
-            if number in abc_slots:
+            if number in directed:
+                require(sum(candidate.valid for candidate in crossing.candidates)
+                        == sum(word != model.NULL_WORD for word in crossing.words),
+                        "directed crossing %d loses a word" % number)
+            elif number in abc_slots:
                 tracks = {tuple(sorted(candidate.segments.items())): candidate.quality
                           for candidate in crossing.candidates if candidate.valid}
                 require(tracks == {((1, 0), (2, 0), (3, 0)): 12, ((1, 0), (2, 1), (3, 1)): 10,
@@ -563,6 +674,8 @@ def occupancy():
         require(removed >= 2 * len(crossings), "too few duplicates removed")
         scenario.notes.append("A/B/C crossings %s, duplicates removed %d"
                               % (abc_slots, removed))
+        scenario.notes.append("pair crossings %s, window edge %d, station 3 seed %d"
+                              % (pair_slots, edge_slot, station3_slot))
     scenario.checks.append(check)
     return scenario
 
