@@ -21,3 +21,4 @@ check_placement
 
 write_db  $flow_dir/detail.odb
 write_def $flow_dir/detail.def
+write_verilog $flow_dir/detail.v

@@ -66,6 +66,25 @@ the macro pins. The hold misses are on ``A_BM`` and ``A_BIST_DIN`` of the
 SRAMs, whose hold is up to 0.91 ns, and are for the hold repair after the
 tree.
 
+Run in CI conditions
+====================
+
+P4 is the same flow on commit a0e7cfd, run by ``make ci`` in a clean clone
+with an empty home folder. The synthesis there includes the MBIST group
+select fix, and gave 115,892 logic cells and 5,291 buffers. The placement
+differs in detail, so the figures moved as in the following table. The whole
+``make ci`` took 14 minutes on 15 cores.
+
+==========================  ===========  ===========
+Figure                      P3           P4
+==========================  ===========  ===========
+Utilization at start        62.0%        61.7%
+Setup WNS, func             -0.202 ns    -0.014 ns
+Setup TNS, func             -0.915 ns    -0.014 ns
+Hold, worst                 -0.487 ns    -0.520 ns
+Utilization placed          64%          64%
+==========================  ===========  ===========
+
 Not checked
 ===========
 

@@ -72,10 +72,21 @@ routes. Area is the standard-cell and macro area over the core.
      - not routed
      - 62.0% at start, 64% placed
 
+   * - P4
+     - a0e7cfd, a clean clone in CI conditions (make ci)
+     - detailed placement, 2,686.56 x 1,678.32 um core
+     - -0.014
+     - -0.014
+     - -0.520
+     - not routed
+     - not routed
+     - 61.7% at start, 64% placed
+
 Records
 =======
 
 The runs that decided something have a record each:
 
 - ``001_first_synthesis.rst``: cells per unit and the choice of N_UNITS (S1, S2).
-- ``002_placement.rst``: the first placements, setup repair and the 62% outline (P1 to P3).
+- ``002_placement.rst``: the first placements, setup repair and the 62% outline (P1 to P4).
+- ``003_verification.rst``: the testbench, the mutants and their tests, and coverage.
