@@ -40,8 +40,8 @@ Bench runs are named as ``test=NAME`` of the top-level testbench.
      - Each unit captures its seed and the fields of its 18 compared segments
        in its own registers in cycle 8 + k.
      - ``test=back2back`` (every crossing differs, tables differ by group,
-       every unit checked against its own crossing), and mutants that delay a
-       capture.
+       every unit checked against its own crossing). A copy of the track unit
+       that captures one cycle late failed it (runs, record 003).
    * - DR-3
      - The area estimate was taken before the scan swap and without the
        capture registers, so the first outline reached 70 to 77% before the
