@@ -85,6 +85,19 @@ Hold, worst                 -0.487 ns    -0.520 ns
 Utilization placed          64%          64%
 ==========================  ===========  ===========
 
+Trial global route
+==================
+
+The placed database of P3 was routed globally once, outside the flow, to see
+where the wires crowd. With capacity adjustments of 0.65 on Metal2, 0.5 on
+Metal3 and 0.15 above, 7,117 tracks overflowed on 4,791 gcell edges, the
+tightest in band 0 near (1,008, 677) um. With 0.3, 0.2 and 0.1 the overflow
+fell to 513 tracks on 494 edges, and the tightest area moved to the west zone
+near (144, 662) um, where the link receivers and the seed selector fan the 24
+segments out to the three broadcast copies. Each pass took 30 s. The west
+zone is the first place to relieve, by spreading the broadcast roots into the
+band ends or widening the zone.
+
 Not checked
 ===========
 
