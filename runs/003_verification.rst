@@ -62,3 +62,17 @@ At a0e7cfd all runs cover 99.4% of the lines (968 of 974) and 95.0% of the
 branches (384 of 404). What is not reached: the TAP's Pause and Exit2 states,
 the ``test_mode`` reset bypass, and the saturation of the error counters and
 of the low half of CROSSINGS. Coverage runs in CI from this commit on.
+
+Equivalence
+===========
+
+CI proves the synthesized netlist equal to the RTL (``make equiv``, about a
+minute, exit 0, with the 15 SRAMs compared at their pins). The netlist of
+detailed placement, with scan flops, port buffers and repair, was tried twice
+against the same reference with ``scan_en`` held at 0. The first attempt
+ended after 18 minutes without an answer, asking for the reset to be named.
+The second, with ``rst_n`` and ``trst_n`` named as resets for 4 cycles, used
+up its 1,500 s budget without an answer (exit 2), with 1,852 registers
+unpaired, the inferred clock gates among them. Neither is a pass, and the
+placed netlist stays unproved. The next attempt should compare the clock
+gates as enables and pair the scan flops by name.
