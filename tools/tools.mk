@@ -85,6 +85,42 @@ define run_equivalence
 	@tail -3 $(1)/equivalence.log
 endef
 
+# The layout netlist has scan flops, stitched chains and scan_en on every clock
+# gate, so scan_en is held low and scan_out, which the RTL ties low, leaves both
+# sides. The inferred gates are matched as enables. The stages of synthesis are
+# not given as hints, because with them points stayed open and the run took
+# three times as long. Fill and decap cells are dropped and antenna diodes let
+# off as loads by the checker itself.
+# $(1): work folder, $(2): layout netlist, $(3): RTL files
+define run_layout_equivalence
+	rm -rf $(1) && mkdir -p $(1)/inputs
+	$(SYNTH) ref --top msp $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(1)/inputs/reference.v \
+	    --findings $(1)/inputs/findings.txt --remove-port scan_out $(3) > $(1)/reference.log 2>&1
+	sed -E -e '/^ *scan_out,$$/d' -e 's/^( *)output( \[[0-9]+:0\])? scan_out;/\1wire\2 scan_out;/' \
+	    $(2) > $(1)/inputs/netlist.v
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	    "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+	    "verilog_design1_top: msp" \
+	    "verilog_design2_top: msp" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/inputs/findings.txt && echo dont_care || echo free)" \
+	    "coarse_cells: true" \
+	    "clock: [clk, tck]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "clock_gates: as_enables" \
+	    "budget_wall_s: 1800" \
+	    "threads: $(EQUIV_THREADS)" \
+	    "report_json: report.json" \
+	    > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > equivalence.log 2>&1 \
+	    || { tail -20 equivalence.log; exit 1; }
+	@tail -1 $(1)/equivalence.log
+endef
+
 comma := ,
 space := $(empty) $(empty)
 define newline
