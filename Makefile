@@ -28,9 +28,9 @@ CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 include tools/tools.mk
 
 CONSTRAINTS = $(wildcard constraints/*.sdc)
-STAGE_DEPS  = flow/settings.tcl flow/open.tcl $(CONSTRAINTS)
+STAGE_DEPS  = flow/settings.tcl flow/open.tcl tools/layout_options.tcl $(CONSTRAINTS)
 
-.PHONY: all ci synth floorplan taps scan pdn place detail reports picture check sim reset-x equiv clean
+.PHONY: all ci synth floorplan taps scan pdn place stitch detail cts groute route eco final gds reports picture check sim reset-x equiv equiv-final scan-shift scan-shift-broken ci-sources ci-layout clean
 
 all: reports check
 
@@ -53,7 +53,12 @@ taps:      $(FLOW_DIR)/taps.odb
 scan:      $(FLOW_DIR)/scan.odb
 pdn:       $(FLOW_DIR)/pdn.odb
 place:     $(FLOW_DIR)/place.odb
+stitch:    $(FLOW_DIR)/stitch.odb
 detail:    $(FLOW_DIR)/detail.odb
+cts:       $(FLOW_DIR)/cts.odb
+route:     $(FLOW_DIR)/route.odb
+eco:       $(FLOW_DIR)/eco.odb
+final:     $(FLOW_DIR)/final.v
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/cell_counts.tcl $(STAGE_DEPS)
 	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
@@ -70,8 +75,35 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb flow/pdn.tcl $(STAGE_DEPS)
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/pdn.odb flow/place.tcl flow/pins.tcl $(STAGE_DEPS)
 	$(call run_layout,flow/place.tcl,$(FLOW_DIR)/place.log)
 
-$(FLOW_DIR)/detail.odb: $(FLOW_DIR)/place.odb flow/detail.tcl $(STAGE_DEPS)
+$(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/place.odb flow/stitch.tcl $(STAGE_DEPS)
+	$(call run_layout,flow/stitch.tcl,$(FLOW_DIR)/stitch.log)
+
+$(FLOW_DIR)/detail.odb: $(FLOW_DIR)/stitch.odb flow/detail.tcl $(STAGE_DEPS)
 	$(call run_layout,flow/detail.tcl,$(FLOW_DIR)/detail.log)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/detail.odb flow/cts.tcl $(STAGE_DEPS)
+	$(call run_layout,flow/cts.tcl,$(FLOW_DIR)/cts.log)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl flow/layers.tcl $(STAGE_DEPS)
+	$(call run_layout,flow/route.tcl,$(FLOW_DIR)/route.log)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl flow/layers.tcl $(STAGE_DEPS)
+	$(call run_layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
+
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/eco.odb flow/final.tcl flow/cell_counts.tcl $(STAGE_DEPS)
+	$(call run_layout,flow/final.tcl,$(FLOW_DIR)/final.log)
+
+# The GDS is merged by KLayout from the final DEF and the kit's cell layouts.
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.v scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --out $@ > $(FLOW_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -3 $(FLOW_DIR)/gds.log
+
+# Global route alone, to judge congestion and timing before detailed routing.
+groute: $(FLOW_DIR)/cts.odb
+	ROUTE_GLOBAL_ONLY=1 $(call run_layout,flow/route.tcl,$(FLOW_DIR)/groute.log)
 
 reports: $(FLOW_DIR)/reports/placed_summary.rpt
 
@@ -83,12 +115,21 @@ $(FLOW_DIR)/reports/placed_summary.rpt: $(FLOW_DIR)/detail.odb flow/reports.tcl 
 #  Picture and floorplan check
 # ------------------------------------------------------------------------------
 
-picture: doc/images/placed.png
+picture: doc/images/placed.png doc/images/routed.png doc/images/congestion.png
 
 doc/images/placed.png: $(FLOW_DIR)/detail.odb flow/picture.tcl
 	@mkdir -p doc/images
 	PICTURE_DEF=$(FLOW_DIR)/detail.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+doc/images/routed.png: $(FLOW_DIR)/final.v flow/picture.tcl
+	@mkdir -p doc/images
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
+
+doc/images/congestion.png: $(FLOW_DIR)/route.odb scripts/congestion_map.py
+	@mkdir -p doc/images
+	python3 scripts/congestion_map.py $(FLOW_DIR)/groute.def $(FLOW_DIR)/reports/groute_congestion.rpt $@
 
 check: $(FLOW_DIR)/detail.odb
 	CHECK_DEF=$(FLOW_DIR)/detail.def CHECK_START_DEF=$(FLOW_DIR)/pdn.def \
@@ -119,19 +160,83 @@ reset-x:
 equiv: $(FLOW_DIR)/synth.v
 	$(call run_equivalence,$(FLOW_DIR)/equiv,$(FLOW_DIR)/synth.v,$(FLOW_DIR)/synth_stages,$(RTL_FILES))
 
+EQUIV_NETLIST ?= $(FLOW_DIR)/final.v
+
+equiv-final: $(EQUIV_NETLIST)
+	$(call run_layout_equivalence,$(FLOW_DIR)/equiv_final,$(EQUIV_NETLIST),$(RTL_FILES))
+
+# ------------------------------------------------------------------------------
+#  Scan shift
+# ------------------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_BROKEN  ?= 21
+SCAN_DIR      = $(FLOW_DIR)/scan_shift
+SCAN_REPORT   = $(FLOW_DIR)/reports/scan_chains.rpt
+SCAN_ORDER    = $(FLOW_DIR)/reports/scan_order.txt
+
+# $(1): netlist, $(2): file list
+scan_file_list = printf '%s\n' +define+FUNCTIONAL +incdir+$(SCAN_DIR) \
+    $(foreach model,$(SRAM_MODELS) $(CELL_MODELS),-v $(model)) $(1) tb/scan_shift_tb.sv > $(2)
+
+$(SCAN_DIR)/scan_lengths.svh: $(SCAN_REPORT) scripts/scan_shift.py
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_shift.py lengths $(SCAN_REPORT) -o $@
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/scan_lengths.svh
+	@$(call scan_file_list,$(SCAN_NETLIST),$(SCAN_DIR)/files.f)
+	$(call run_simulation,$(SCAN_DIR)/files.f,scan_shift_tb,,$(SCAN_DIR)/run.log)
+	python3 scripts/scan_shift.py check $(SCAN_DIR)/run.log $(SCAN_REPORT)
+
+# One chain is cut in a copy of the netlist. The run must fail, and on that
+# chain alone.
+scan-shift-broken: $(SCAN_NETLIST) $(SCAN_ORDER) $(SCAN_DIR)/scan_lengths.svh
+	python3 scripts/scan_shift.py break $(SCAN_NETLIST) $(SCAN_ORDER) --chain $(SCAN_BROKEN) -o $(SCAN_DIR)/broken.v
+	@$(call scan_file_list,$(SCAN_DIR)/broken.v,$(SCAN_DIR)/broken.f)
+	! ( $(call run_simulation,$(SCAN_DIR)/broken.f,scan_shift_tb,,$(SCAN_DIR)/broken.log) )
+	python3 scripts/scan_shift.py check $(SCAN_DIR)/broken.log $(SCAN_REPORT) --broken $(SCAN_BROKEN)
+
+# ------------------------------------------------------------------------------
+#  Clock skew
+# ------------------------------------------------------------------------------
+
+CLOCK_SKEW_STAGE   ?= final
+CLOCK_SKEW_CORNERS ?= slow typ fast
+clock_skew_log      = $(FLOW_DIR)/clock_skew_$(CLOCK_SKEW_STAGE)_$(1).log
+
+.PHONY: clock-skew
+
+# One session for each corner, because a generated clock's latency mixes the
+# corners loaded together. Every corner is measured before the verdict.
+clock-skew:
+	@rm -f $(foreach corner,$(CLOCK_SKEW_CORNERS),$(call clock_skew_log,$(corner)))
+	$(foreach corner,$(CLOCK_SKEW_CORNERS),-CLOCK_SKEW_STAGE=$(CLOCK_SKEW_STAGE) CLOCK_SKEW_CORNER=$(corner) $(call run_layout,scripts/clock_skew.tcl,$(call clock_skew_log,$(corner)))$(newline))
+	@failed=0; for log in $(foreach corner,$(CLOCK_SKEW_CORNERS),$(call clock_skew_log,$(corner))); do \
+	    sed -n '/^clock skew of clk/,/^CLOCK_SKEW/p' $$log 2>/dev/null; \
+	    grep -q '^CLOCK_SKEW PASS' $$log 2>/dev/null || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then echo "CLOCK_SKEW PASS"; else echo "CLOCK_SKEW FAIL"; exit 1; fi
+
 # ------------------------------------------------------------------------------
 #  Continuous integration
 # ------------------------------------------------------------------------------
 
-# Model and cases, sign-off of the sources, the flow at full size through
-# detailed placement with its checks, and the constraints on the placed DEF.
+# The sign-off of the sources runs beside the flow, which goes at full size
+# through detailed routing and the repair round. The routed layout then gets
+# its own checks, the pending check of routed slack and violations, and the
+# constraints are judged on the placed DEF.
 ci:
 	python3 -m model.test_model
 	python3 tests/gen_cases.py --check
+	$(MAKE) -j2 ci-sources ci-layout
+
+ci-sources:
 	signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) reports check reset-x equiv
-	python3 scripts/check_pending.py $(FLOW_DIR)/reports/placed_summary.rpt signoff/pending
-	signoff run signoff/msp.toml --early $(FLOW_DIR)/detail.def
+
+ci-layout:
+	$(MAKE) final reports check reset-x equiv equiv-final scan-shift scan-shift-broken clock-skew
+	python3 scripts/check_pending.py $(FLOW_DIR)/reports/final_summary.rpt signoff/pending
+	signoff run signoff/msp.toml --early $(FLOW_DIR)/detail.def --out build/signoff/early
 
 clean:
 	rm -rf $(FLOW_DIR)

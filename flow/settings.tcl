@@ -13,5 +13,13 @@ set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram_cel
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib]
 
+# The fast corner times hold from the clock tree on.
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
+
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
+
+# Options that only the present layout tool takes are kept with the tools.
+set cts_options {}
+source [file join [file dirname [info script]] .. tools layout_options.tcl]

@@ -1,39 +1,50 @@
 #!/usr/bin/env python3
 # ==============================================================================
-#  check_pending.py  placed slack against the pending list
+#  check_pending.py  routed slack and violations against the pending list
 # ==============================================================================
 
 import sys
 
-summary_path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/reports/placed_summary.rpt"
+summary_path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/reports/final_summary.rpt"
 pending_path = sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"
 
-# figures of the placed reports
+# Each figure of the summary, the pending key that may list a miss, and whether
+# a miss is a negative slack or a nonzero count.
+FIGURES = {
+    "wns max":            ("routed_setup", "slack"),
+    "worst slack min":    ("routed_hold", "slack"),
+    "router violations":  ("routed_drc", "count"),
+    "antenna violations": ("routed_antenna", "count"),
+}
+
 figures = {}
 with open(summary_path) as summary:
     for line in summary:
-        words = line.split()
-        if line.startswith("wns max"):
-            figures["placed_setup_func"] = float(words[2])
-        elif line.startswith("worst slack min"):
-            figures["placed_hold_slow"] = float(words[3])
-missing = {"placed_setup_func", "placed_hold_slow"} - set(figures)
+        for prefix, (key, kind) in FIGURES.items():
+            if line.startswith(prefix + " "):
+                value = line[len(prefix):].split()
+                if len(value) != 1:
+                    print(f"PENDING CHECK FAILED: unread line in {summary_path}: {line.strip()}")
+                    sys.exit(1)
+                figures[key] = (float(value[0]), kind)
+missing = {key for key, _ in FIGURES.values()} - set(figures)
 if missing:
     print(f"PENDING CHECK FAILED: {summary_path} has no line for {sorted(missing)}")
     sys.exit(1)
 
-# rows of the pending list
 with open(pending_path) as pending:
     keys = {line.split()[0] for line in pending if line.strip() and not line.startswith("#")}
 
 misses = 0
-for key, slack in sorted(figures.items()):
-    if slack < 0 and key not in keys:
-        print(f"MISS  {key} {slack:.3f} ns is negative and {pending_path} does not list it")
+for key, (value, kind) in sorted(figures.items()):
+    failing = value < 0 if kind == "slack" else value > 0
+    shown = f"{value:.3f} ns" if kind == "slack" else f"{int(value)}"
+    if failing and key not in keys:
+        print(f"MISS   {key} {shown} fails and {pending_path} does not list it")
         misses += 1
-    elif slack < 0:
-        print(f"LISTED {key} {slack:.3f} ns")
+    elif failing:
+        print(f"LISTED {key} {shown}")
     else:
-        print(f"PASS  {key} {slack:.3f} ns")
+        print(f"PASS   {key} {shown}")
 print("PENDING CHECK FAILED" if misses else "PENDING CHECK PASSED")
 sys.exit(1 if misses else 0)

@@ -1,0 +1,80 @@
+# ==============================================================================
+#  route.tcl  global route, repair on routes, detailed route and fill
+# ==============================================================================
+
+set stage_input   cts
+set stage_corners {slow fast}
+set clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+source [file join [file dirname [info script]] layers.tcl]
+
+# ------------------------------------------------------------------------------
+#  Global route
+# ------------------------------------------------------------------------------
+
+global_route -congestion_iterations 100 -allow_congestion \
+    -congestion_report_file $report_dir/groute_congestion.rpt
+
+estimate_parasitics -global_routing
+report_wns -digits 3                  > $report_dir/groute_first.rpt
+report_tns -digits 3                 >> $report_dir/groute_first.rpt
+report_worst_slack -min -digits 3    >> $report_dir/groute_first.rpt
+
+# ------------------------------------------------------------------------------
+#  Repair on the routes
+# ------------------------------------------------------------------------------
+
+# The routes are longer than the placement foretold on the broadcast nets, which
+# cross the die, so slew, setup and hold are repaired again and the touched nets
+# routed anew.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_wns -digits 3                  > $report_dir/groute_summary.rpt
+report_tns -digits 3                 >> $report_dir/groute_summary.rpt
+report_worst_slack -min -digits 3    >> $report_dir/groute_summary.rpt
+
+# ------------------------------------------------------------------------------
+#  Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_antennas -report_file $report_dir/groute_antennas.rpt
+
+# The detailed route follows the guides of this session, since guides made
+# again or read back from a file differ from those that the repair saw. The
+# make target groute stops here to judge congestion and timing.
+write_db  $flow_dir/groute.odb
+write_def $flow_dir/groute.def
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+    exit
+}
+
+# ------------------------------------------------------------------------------
+#  Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+    -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# ------------------------------------------------------------------------------
+#  Fill
+# ------------------------------------------------------------------------------
+
+# Plain fill cells only, because the decap cells break Metal1 spacing (M1.b)
+# against the routed wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+write_db  $flow_dir/route.odb
+write_def $flow_dir/route.def
