@@ -13,9 +13,10 @@ switch -- $sdc_mode {
         set_output_delay {*}$core_reference -max 20.0 $scan_outputs
         set_output_delay {*}$core_reference -min 0.0  $scan_outputs
     }
-    flow {
-        # The flow times the chain ends at the core period so that their hold is
-        # repaired with the rest. The 20 ns shift budget is held in shift mode.
+    default {
+        # Outside shift mode the chain ends are timed at the core period, so
+        # that the flow repairs their hold with the rest and every port has a
+        # budget in every mode. The 20 ns shift budget is held in shift mode.
         set_input_delay  {*}$core_reference -max 2.0 $scan_inputs
         set_input_delay  {*}$core_reference -min 0.0 $scan_inputs
         set_output_delay {*}$core_reference -max 2.0 $scan_outputs

@@ -12,13 +12,7 @@ file mkdir $report_dir
 
 source [file join [file dirname [info script]] layers.tcl]
 
-proc read_extracted {flow_dir platform_dir name} {
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $flow_dir/$name.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $flow_dir/$name.spef
-    }
-}
+source [file join [file dirname [info script]] extract.tcl]
 
 proc timing_summary {file} {
     report_wns -digits 3                > $file
@@ -31,10 +25,47 @@ proc timing_summary {file} {
 #  Timing of the routed layout
 # ------------------------------------------------------------------------------
 
-read_extracted $flow_dir $platform_dir eco_before
+read_extracted eco_before
 timing_summary $report_dir/eco_before.rpt
 report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $report_dir/eco_before_setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $report_dir/eco_before_hold_ends.rpt
+
+# ------------------------------------------------------------------------------
+#  Port buffers
+# ------------------------------------------------------------------------------
+
+# Every switching port must meet a buffer of its own. The repairs can take a
+# port buffer out, as happened on trst_n, so each port whose net still reaches
+# other cells gets one again, kept by dont_touch.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk tck}} continue
+    # Antenna diodes on a port net are no logic, and a delay cell that hold
+    # repair put in place of the port buffer serves as one.
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            lappend cells [$iterm getInst]
+        }
+    }
+    if {[llength $cells] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[[lindex $cells 0] getMaster] getName]]} {
+        [lindex $cells 0] setDoNotTouch 1
+        continue
+    }
+    if {[llength $cells] == 0} continue
+    set port [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT"} {
+        puts "port $port: an output without a buffer of its own"
+        continue
+    }
+    global_route -start_incremental
+    set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+        -buffer_name port_buffer -net_name port_net]
+    global_route -end_incremental
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    puts "port buffer added on $port"
+}
 
 # ------------------------------------------------------------------------------
 #  Repair rounds
@@ -48,17 +79,17 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $repo
 remove_fillers
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 5 -cap_margin 5
     repair_timing -setup -setup_margin 0.02
     repair_timing -hold -hold_margin 0.05
-    repair_design
+    repair_design -slew_margin 5 -cap_margin 5
     detailed_placement
     global_route -end_incremental
 
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
         -output_drc $report_dir/eco_drc.rpt -verbose 1
 
-    read_extracted $flow_dir $platform_dir eco_round
+    read_extracted eco_round
     set setup_slack [worst_slack -max]
     set hold_slack  [worst_slack -min]
     puts [format "repair round %d: setup %.3f ns, hold %.3f ns" $round $setup_slack $hold_slack]
@@ -92,7 +123,7 @@ check_placement
 #  Timing after the round
 # ------------------------------------------------------------------------------
 
-read_extracted $flow_dir $platform_dir eco_after
+read_extracted eco_after
 timing_summary $report_dir/eco_after.rpt
 
 write_db  $flow_dir/eco.odb

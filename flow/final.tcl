@@ -20,11 +20,8 @@ write_db  $flow_dir/final.odb
 write_def $flow_dir/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_dir/final.v
 
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $flow_dir/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/final.spef
-}
+source [file join [file dirname [info script]] extract.tcl]
+read_extracted final
 
 # ------------------------------------------------------------------------------
 #  Timing at both corners
