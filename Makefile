@@ -30,7 +30,7 @@ include tools/tools.mk
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 STAGE_DEPS  = flow/settings.tcl flow/open.tcl tools/layout_options.tcl $(CONSTRAINTS)
 
-.PHONY: all ci synth floorplan taps scan pdn place stitch detail cts groute route eco final gds reports picture check sim reset-x equiv equiv-final scan-shift scan-shift-broken ci-sources ci-layout clean
+.PHONY: all ci synth floorplan taps scan pdn place stitch detail cts groute route eco final gds reports picture check sim reset-x equiv equiv-final scan-shift scan-shift-broken ci-sources ci-layout ir-map signoff clean
 
 all: reports check
 
@@ -216,6 +216,29 @@ clock-skew:
 	    grep -q '^CLOCK_SKEW PASS' $$log 2>/dev/null || failed=1; \
 	done; \
 	if [ $$failed = 0 ]; then echo "CLOCK_SKEW PASS"; else echo "CLOCK_SKEW FAIL"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+#  IR maps
+# ------------------------------------------------------------------------------
+
+# Drawn from the pin voltages of the last whole sign-off run.
+SIGNOFF_OUT ?= build/signoff/msp
+
+ir-map:
+	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir doc/images
+
+# ------------------------------------------------------------------------------
+#  Whole sign-off
+# ------------------------------------------------------------------------------
+
+# Every result from a clean checkout to GDS, the own checks, and one whole
+# sign-off run, whose figures are recorded in runs/signoff.csv. It runs
+# outside CI, as the sign-off takes about an hour and a half.
+signoff:
+	$(MAKE) final gds picture check reset-x equiv equiv-final scan-shift scan-shift-broken clock-skew
+	python3 scripts/check_pending.py $(FLOW_DIR)/reports/final_summary.rpt signoff/pending
+	signoff run signoff/msp.toml --record
+	$(MAKE) ir-map
 
 # ------------------------------------------------------------------------------
 #  Continuous integration
