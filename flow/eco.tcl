@@ -68,21 +68,33 @@ foreach bterm [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------------------
+#  Tie cells
+# ------------------------------------------------------------------------------
+
+# A tie cell that feeds pins far apart, such as the tied BIST byte masks of an
+# SRAM, gives them slews over the macro's limit. Each load gets a tie cell
+# beside it. The fillers give way first, and come back after the repairs.
+remove_fillers
+global_route -start_incremental
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+detailed_placement
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
 #  Repair rounds
 # ------------------------------------------------------------------------------
 
-# The fillers give way to the new and resized cells and come back after. Nets
-# whose pins were changed or moved are routed anew from the incremental guides,
+# Nets whose pins were changed or moved are routed anew from the incremental guides,
 # and each round is timed again on extracted wires. Hold cells at the SRAM
 # inputs can break the macros' 0.38 ns slew limit, so slew is repaired once
 # more after them.
-remove_fillers
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
-    repair_design -slew_margin 5 -cap_margin 5
-    repair_timing -setup -setup_margin 0.02
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
-    repair_design -slew_margin 5 -cap_margin 5
+    repair_design -slew_margin 10 -cap_margin 10
     detailed_placement
     global_route -end_incremental
 
