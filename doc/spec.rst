@@ -1,6 +1,6 @@
-=====================================
+======================================
 Vierzon-MSP muon sector processor core
-=====================================
+======================================
 
 .. sectnum::
 
@@ -41,24 +41,25 @@ Ports
 The ports are listed by interface in the following table. Budgets count from
 the mean clock arrival at the block's registers.
 
-=================  =====================================  =====  =========  ======================
-Interface          Ports                                  Edge   Clock      Budget
-=================  =====================================  =====  =========  ======================
-Station links      ``stN_data[63:0]``, ``stN_frame``,     west   ``clk``    input 2.8 ns
+=================  ======================================  =====  ===========  ======================
+Interface          Ports                                   Edge   Clock        Budget
+=================  ======================================  =====  ===========  ======================
+Station links      ``stN_data[63:0]``, ``stN_frame``,      west   ``clk``      input 2.8 ns
                    N = 1 to 4
-Muon output        ``mu_data[31:0]``, ``mu_valid``,       east   ``clk``    output 2.5 ns
+Muon output        ``mu_data[31:0]``, ``mu_valid``,        east   ``clk``      output 2.5 ns
                    ``mu_first``
-AXI4-Lite slave    ``s_axi_*`` (see below)                south  ``clk_axi`` 6.0 ns in and out
-AXI clock phase    ``s_axi_phase``                        south  ``clk``    output 2.5 ns
-Clock and reset    ``clk``, ``rst_n``                     south  none       ``rst_n`` asynchronous
-JTAG TAP           ``tck``, ``tms``, ``tdi``, ``trst_n``,  south  ``tck``    20 ns in and out
+AXI4-Lite slave    ``s_axi_*`` (see below)                 south  ``clk_axi``  6.0 ns in and out
+AXI clock phase    ``s_axi_phase``                         south  ``clk``      output 2.5 ns
+Clock and reset    ``clk``, ``rst_n``                      south  none         ``rst_n`` asynchronous
+JTAG TAP           ``tck``, ``tms``, ``tdi``, ``trst_n``,  south  ``tck``      20 ns in and out
                    ``tdo``
-Scan               ``test_mode``, ``scan_en``,            south  ``clk``    20 ns in and out
+Scan               ``test_mode``, ``scan_en``,             south  ``clk``      20 ns in and out
                    ``scan_in[31:0]``, ``scan_out[31:0]``
-=================  =====================================  =====  =========  ======================
+=================  ======================================  =====  ===========  ======================
 
 The AXI4-Lite ports are given in the following table. Addresses are 16-bit
-byte addresses and there are no AxPROT ports.
+byte addresses and there are no AxPROT ports. Every register and table word
+is 32 bits wide and word aligned, so address bits 1 and 0 are not decoded.
 
 =====================  ====  ==========  =====================================
 Port                   Dir   Width       Use
@@ -258,9 +259,9 @@ For each other station t, the unit predicts phi as
 where c(s,t) is the signed 8-bit coefficient of the pair from ``COEF_Ss``,
 the product is signed 16 bits, ``>>>`` is an arithmetic shift, and the sum is
 taken without wrap as a signed value. A segment of station t matches when it
-is valid, |phi - pred| is at most the half-width for t, and
-|eta - eta_s| is at most the selected eta window. Among the matching segments
-of station t, the unit keeps the one with the smallest |phi - pred|, and the
+is valid, abs(phi - pred) is at most the half-width for t, and
+abs(eta - eta_s) is at most the selected eta window. Among the matching segments
+of station t, the unit keeps the one with the smallest abs(phi - pred), and the
 lower index on a tie.
 
 A track is made when at least two of the other stations match (all three
@@ -621,6 +622,9 @@ DFT
 
 Scan uses 32 chains over every ``clk`` and ``clk_axi`` register. The TAP's
 registers are not scanned, and no chain ends on a synchronizer's first stage.
+The 117 ``clk_axi`` registers form one chain, and the 15,761 ``clk``
+registers 31 chains of 508 or 509, so that no chain changes clock. The
+longest chain shifts in 509 ``clk`` cycles.
 ``scan_en`` is the test enable of every clock gate and holds both memory
 enables low. ``test_mode`` bypasses the reset synchronizers so that the
 tester controls the reset.
@@ -634,8 +638,9 @@ Outline
 The core is a rectangle with a 1.6:1 aspect, its long axis west to east,
 sized so that the cells placed at the start of placement (scan flops in,
 before the clock tree and repair) and the macros fill 62% of it. The outline
-stays provisional until RTL freeze. Its derivation is given in the following
-table.
+was sized on run P3 and is frozen with the RTL, on the area measured at the
+freeze (run R5), which it holds at 61.7%. Its derivation is given in the
+following table.
 
 =========================================  ====================================
 Quantity                                   Value
@@ -644,8 +649,9 @@ SRAM macro                                 416.64 x 118.78 um, 49,488.5 um2
 Macro area, 15 SRAMs                       742,328 um2
 Scan swap, ``sg13g2_dfrbpq_1`` to          +14.5 um2 a flop (48.99 to 63.50 um2)
 ``sg13g2_sdfrbpq_1``
-Cells and macros at the start of           2,795,334 um2 (runs, P3)
-placement
+Cells and macros at the start of           2,795,334 um2 (runs, P3), and
+placement                                  2,783,671 um2 at freeze (R5), of
+                                           which 2,041,343 um2 are cells
 Core area                                  (cells and macros) / 0.62
                                            = 4,508,603 um2
 Core height                                sqrt(area / 1.6) = 1,678.6 um,
@@ -711,7 +717,17 @@ TopMetal2 the horizontal straps. Metal5 straps cross each SRAM's Metal4
 supply pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on VSS). Five VDD and
 five VSS taps sit on TopMetal2 at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 of
 the die width W. The north edge carries VDD, VSS, VDD, VSS, VDD and the south
-edge VSS, VDD, VSS, VDD, VSS, and these points are the sign-off sources.
+edge VSS, VDD, VSS, VDD, VSS, and these points are the sign-off sources. On
+the die of 2,706.72 x 1,701.00 um they lie as in the following table.
+
+====  ===========================================  ===========================================
+Net   North edge (x, y in um)                      South edge (x, y in um)
+====  ===========================================  ===========================================
+VDD   (270.67, 1,655.50), (1,353.36, 1,655.50),    (812.01, 15.34), (1,894.70, 15.34)
+      (2,436.05, 1,655.50)
+VSS   (812.01, 1,675.50), (1,894.70, 1,675.50)     (270.67, 35.34), (1,353.36, 35.34),
+                                                   (2,436.05, 35.34)
+====  ===========================================  ===========================================
 
 IR budget
 ---------
@@ -773,17 +789,30 @@ Port budgets
 The port budgets count from the mean clock arrival at the registers, as in
 the following table.
 
-==============  ===========  ===========  ====================================
-Interface       Outside      Inside       Inside path
-==============  ===========  ===========  ====================================
-Station links   2.8 ns       3.26 ns      pin to the pin register
-Muon output     2.5 ns       3.56 ns      output register to the pin
-AXI4-Lite       6.0 ns       6.31 ns      of the 12.5 ns ``clk_axi`` period
-``s_axi_phase`` 2.5 ns       3.56 ns      register to the pin
-TAP             20 ns        4.81 ns      of the 25 ns half period (``tdo``
-                                          on the falling edge)
-==============  ===========  ===========  ====================================
+================  ===========  ===========  ====================================
+Interface         Outside      Inside       Inside path
+================  ===========  ===========  ====================================
+Station links     2.8 ns       3.26 ns      pin to the pin register
+Muon output       2.5 ns       3.56 ns      output register to the pin
+AXI4-Lite         6.0 ns       6.31 ns      of the 12.5 ns ``clk_axi`` period
+``s_axi_phase``   2.5 ns       3.56 ns      register to the pin
+TAP               20 ns        4.81 ns      of the 25 ns half period (``tdo``
+                                            on the falling edge)
+================  ===========  ===========  ====================================
 
 The inside figures are the period less the outside budget and the 190 ps
 setup uncertainty. Every crossing between ``tck`` and ``clk`` and every
-asynchronous input is bounded by a maximum delay of 6.25 ns.
+asynchronous input is bounded by a maximum delay of 6.25 ns, except
+``rst_n`` and ``trst_n`` in shift mode, which are bounded at 20 ns.
+
+RTL freeze
+==========
+
+The RTL is frozen at the revision that the routed layout of run R5 was
+built from. The layout runs of that milestone called for no change of the
+RTL: the recovery miss of the core reset was closed by placing the reset
+root at the centre of the core, and the byte offset bits of the AXI
+addresses, which the sign-off's structure check found unread, are not
+decoded by design (section Ports). From the freeze on, every RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded with the run that gave it.

@@ -8,10 +8,14 @@ Table of runs
 =============
 
 Each run that decided something is listed in the following table, with the
-commit whose files it ran. Timing is at the slow corner (1.08 V, 125 C) with
-ideal clocks, scan flops, clock gates, 5% derates and the 190 ps setup and
-50 ps hold uncertainty in. Overflow and DRC count are given once the flow
-routes. Area is the standard-cell and macro area over the core.
+commit whose files it ran. Up to P4, timing is at the slow corner (1.08 V,
+125 C) with ideal clocks. From R1 on it is the worst over the slow and fast
+corners with the tree built, on extracted wires, as the flow reads it after
+its repair stage. Scan flops, clock gates, 5% derates and the 190 ps setup
+and 50 ps hold uncertainty are in throughout. Overflow counts tracks over the
+adjusted capacity of the global route. Area is the standard-cell and macro
+area over the core. W1 is the whole sign-off, with the sign-off's own
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +85,69 @@ routes. Area is the standard-cell and macro area over the core.
      - not routed
      - not routed
      - 61.7% at start, 64% placed
+   * - R1
+     - working tree after 2eccc39, guides read back from a file
+     - detailed route, before repair
+     - -4.587
+     - -99.4
+     - 0.072
+     - 1,567
+     - 8
+     - 66%
+   * - R2
+     - working tree after 2eccc39, one routing session, one repair round
+     - repair round on extracted wires
+     - 0.000
+     - 0.000
+     - 0.097
+     - 1,280
+     - 5
+     - 67%
+   * - R3
+     - working tree after 2eccc39, TopMetal1 tracks at 3.28 um
+     - repair round, antenna cure
+     - -0.077
+     - -0.626
+     - 0.096
+     - 643
+     - 0
+     - 68%
+   * - R4
+     - R3 with three repair rounds
+     - repair rounds
+     - -0.128
+     - -3.877
+     - 0.096
+     - 643
+     - 0
+     - 68%
+   * - R5
+     - 826c6db (reset root at the core centre)
+     - final, GDS
+     - 0.000
+     - 0.000
+     - 0.092
+     - 1,238
+     - 0
+     - 61.7% at start, 67% routed
+   * - W1
+     - whole sign-off of R5, configuration of the working tree after 826c6db
+     - sign-off, all modes and corners
+     - -0.446
+     - -19.55
+     - met
+     - n/a
+     - 0 (router)
+     - 67%
+   * - R6
+     - the last commit (wire capacitance of the corners in the repair, port buffers, clock slew aim)
+     - final, GDS
+     - 0.000
+     - 0.000
+     - 0.081
+     - 1,255
+     - 0
+     - 68%
 
 Records
 =======
@@ -90,3 +157,5 @@ The runs that decided something have a record each:
 - ``001_first_synthesis.rst``: cells per unit and the choice of N_UNITS (S1, S2).
 - ``002_placement.rst``: the first placements, setup repair and the 62% outline (P1 to P4).
 - ``003_verification.rst``: the testbench, the mutants and their tests, and coverage.
+- ``004_routing.rst``: scan chains, the clock tree and the routing runs (R1 to R5).
+- ``005_signoff.rst``: the whole sign-off W1 and the layout R6 that answers it.
