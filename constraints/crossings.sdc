@@ -26,17 +26,8 @@ set_false_path -hold -from $core_clocks -to [get_clocks tck]
 #  Asynchronous resets
 # ------------------------------------------------------------------------------
 
-# In shift mode test_mode takes rst_n past the synchronizers to every
-# register, and the tester holds it for the whole shift, so the reset bound
-# there is the 20 ns budget of the other test inputs.
-if {$sdc_mode eq "shift"} {
-    set reset_bound 20.0
-} else {
-    set reset_bound $crossing_bound
-}
-
 # rst_n and trst_n assert asynchronously and are released through msp_sync in
 # each domain. The bound limits the skew of assertion across the block.
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n trst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 # The reset ports have no clock outside the block, so no hold relation exists.
 set_false_path -hold -from [get_ports {rst_n trst_n}]

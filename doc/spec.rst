@@ -802,8 +802,7 @@ TAP               20 ns        4.81 ns      of the 25 ns half period (``tdo``
 
 The inside figures are the period less the outside budget and the 190 ps
 setup uncertainty. Every crossing between ``tck`` and ``clk`` and every
-asynchronous input is bounded by a maximum delay of 6.25 ns, except
-``rst_n`` and ``trst_n`` in shift mode, which are bounded at 20 ns.
+asynchronous input is bounded by a maximum delay of 6.25 ns.
 
 RTL freeze
 ==========

@@ -105,9 +105,9 @@ clock pin slew 152 ps at typ     the flow constraints aim the tree at 0.12 ns
                                  on clock pins
 scan ports without budgets in    scan_in and scan_out get the 2.0 ns budgets of
 func and mbist                   the flow in every mode but shift
-recovery of rst_n in shift mode  the reset bound is 20 ns in shift mode, where
-                                 test_mode takes rst_n to every register and the
-                                 tester holds it through the shift
+recovery of rst_n in shift mode  not mended: a 20 ns bound in shift mode met it
+                                 in R7, but breaks the specification's longest
+                                 maximum delay of 6.25 ns, so it was taken back
 tie cell slews at SRAM pins      each load of a tie cell gets its own tie cell
 (seen in R6)                     (``repair_tie_fanout``)
 ===============================  ================================================
@@ -133,12 +133,22 @@ Check                        R6 (working tree, f3f226c)   R7 (fd27737)
 ===========================  ===========================  ===========================
 structure                    pass                         pass
 slack, setup                 -0.010 ns, 2 ends            pass, every mode and corner
-slack, recovery in shift     -0.126 ns, 5 ends (6.25 ns   pass (20 ns bound)
-                             bound)
+slack, recovery in shift     -0.126 ns, 5 ends (6.25 ns   pass with a 20 ns bound,
+                             bound)                       which sdc refused
 electrical, slew             A_BIST_BM[10] 2.244 ns       A_BIST_BM[10] 1.206 ns
                              (at most 0.595)              (at most 0.595)
 electrical, capacitance      302.3 fF (at most 300)       305.3 fF (at most 300)
+clocks, constrained          not run                      pass
+sdc                          not run                      5 items: scan port budgets,
+                                                          20 ns bound (at most 6.25)
 ===========================  ===========================  ===========================
+
+After R7 the scan port budgets outside shift mode were given
+[[timing.port]] entries in the configuration, and the rst_n bound went back
+to 6.25 ns. ``signoff run --early`` on the placed DEF of R7 then passed sdc
+(33 of 33), constrained (26 of 26) and exceptions (3 of 3). The recovery of
+rst_n in shift mode was not timed again with the 6.25 ns bound; R6 missed it
+by 0.126 ns.
 
 In the flow's own reading, R7 met setup by 0.015 ns and hold by 0.080 ns
 after one repair round, with no router marker and no antenna violation. Its

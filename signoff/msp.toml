@@ -107,3 +107,23 @@ reason = "trst_n clears the TAP asynchronously as IEEE 1149.1 defines, and is re
 what   = "unread_input"
 names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "every register and table word is 32 bits wide and word aligned, so the byte offset bits of the AXI addresses are not decoded"
+
+# ------------------------------------------------------------------------------
+#  Scan port budgets outside shift mode
+# ------------------------------------------------------------------------------
+
+# Outside shift mode the chain ends carry no data, and are timed at the core
+# period with the budgets of the flow.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 2.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 2.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
