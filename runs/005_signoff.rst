@@ -66,10 +66,22 @@ The IR maps (``doc/images/ir_vdd.png`` and ``ir_vss.png``) were drawn from
 W1's pin voltages: the worst drop is 3.40 mV on VDD and 3.54 mV on VSS, 0.28%
 and 0.29% of 1.2 V.
 
-The drc check (main and extra rules, by the kit's KLayout decks) had found
-no marker in any of its decks when this record was written, with the last
-of the extra-rule decks still running after two hours. The faults, record
-and goals checks had not ended then, so their verdicts are not given here.
+The run ended as follows, after 167 minutes.
+
+::
+
+  PASS  drc          3 of 3 items passed, 9053 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed
+  PASS  faults       1 of 1 items passed, 955 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL msp (not signed off): 24 passed; failed: rtl, structure, slack,
+  clocks, electrical, constrained
+
+The drc check ran the kit's main and extra rules with no marker. The faults
+check planted the stuck SRAM read data bit of ``tests/faults`` and saw the
+netlist simulation fail. The power at the workload is 60.5 mW.
+``runs/signoff.csv`` was written by this run's ``--record``.
 
 Causes and fixes
 ================
