@@ -93,6 +93,9 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl flow/layers.tcl $(STAGE_
 $(FLOW_DIR)/final.v: $(FLOW_DIR)/eco.odb flow/final.tcl flow/cell_counts.tcl $(STAGE_DEPS)
 	$(call run_layout,flow/final.tcl,$(FLOW_DIR)/final.log)
 
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/final_summary.rpt: $(FLOW_DIR)/final.v
+	@test -f $@ || { echo "$@ missing: the final stage did not write it"; exit 1; }
+
 # The GDS is merged by KLayout from the final DEF and the kit's cell layouts.
 gds: $(FLOW_DIR)/final.gds
 
@@ -179,6 +182,10 @@ SCAN_ORDER    = $(FLOW_DIR)/reports/scan_order.txt
 scan_file_list = printf '%s\n' +define+FUNCTIONAL +incdir+$(SCAN_DIR) \
     $(foreach model,$(SRAM_MODELS) $(CELL_MODELS),-v $(model)) $(1) tb/scan_shift_tb.sv > $(2)
 
+# The stitch stage writes the chain report and order beside its database.
+$(SCAN_REPORT) $(SCAN_ORDER): $(FLOW_DIR)/stitch.odb
+	@test -f $@ || { echo "$@ missing: the stitch stage did not write it"; exit 1; }
+
 $(SCAN_DIR)/scan_lengths.svh: $(SCAN_REPORT) scripts/scan_shift.py
 	@mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_shift.py lengths $(SCAN_REPORT) -o $@
@@ -208,7 +215,7 @@ clock_skew_log      = $(FLOW_DIR)/clock_skew_$(CLOCK_SKEW_STAGE)_$(1).log
 
 # One session for each corner, because a generated clock's latency mixes the
 # corners loaded together. Every corner is measured before the verdict.
-clock-skew:
+clock-skew: $(FLOW_DIR)/$(CLOCK_SKEW_STAGE).odb
 	@rm -f $(foreach corner,$(CLOCK_SKEW_CORNERS),$(call clock_skew_log,$(corner)))
 	$(foreach corner,$(CLOCK_SKEW_CORNERS),-CLOCK_SKEW_STAGE=$(CLOCK_SKEW_STAGE) CLOCK_SKEW_CORNER=$(corner) $(call run_layout,scripts/clock_skew.tcl,$(call clock_skew_log,$(corner)))$(newline))
 	@failed=0; for log in $(foreach corner,$(CLOCK_SKEW_CORNERS),$(call clock_skew_log,$(corner))); do \
