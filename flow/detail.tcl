@@ -42,6 +42,13 @@ foreach inst $reset_cells {
 }
 detailed_placement
 
+# The reset nets cross the core from the port to the centre and out to every
+# unit, and on the lower layers their repeater chains took 6.1 ns to the
+# farthest register. They and the buffers that the repair gives them go on
+# Metal4 to TopMetal1.
+set reset_nets [list [[[lindex $reset_cells end] findITerm X] getNet] [$block findNet rst_n]]
+set_net_routing -layers Metal4-TopMetal1 [get_nets [lmap net $reset_nets {$net getName}]]
+
 estimate_parasitics -placement
 
 # Every switching port gets a buffer of its own, as sign-off asks.

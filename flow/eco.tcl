@@ -82,6 +82,41 @@ detailed_placement
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------
+#  SRAM input slews
+# ------------------------------------------------------------------------------
+
+# On a long resistive wire from a small driver, the repair reads the slew at an
+# SRAM input up to three times lower than the sign-off timer (0.37 against
+# 1.17 ns on a BIST byte mask that was routed round its macro). Inputs that read
+# over half of the macro's 0.595 ns slow-corner limit get a buffer of their own
+# beside the macro, one for the pins of each net on each macro.
+set sram_slew_bound 0.30
+
+proc sram_inputs_over {bound} {
+    set groups {}
+    foreach inst [get_cells -filter "ref_name == $::sram_cell"] {
+        foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+            if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} continue
+            if {[get_property $pin slew_max] > $bound} {
+                set net [get_full_name [get_nets -of_objects $pin]]
+                dict lappend groups "$net [get_full_name $inst]" $pin
+            }
+        }
+    }
+    return $groups
+}
+
+proc buffer_sram_inputs {groups} {
+    set block [ord::get_db_block]
+    dict for {key pins} $groups {
+        set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 \
+            -buffer_name sram_input -net_name sram_input_net]
+        [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+        puts "SRAM input buffer [get_full_name $buffer] for [llength $pins] pins of $key"
+    }
+}
+
+# ------------------------------------------------------------------------------
 #  Repair rounds
 # ------------------------------------------------------------------------------
 
@@ -91,6 +126,7 @@ global_route -end_incremental
 # more after them.
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
+    buffer_sram_inputs [sram_inputs_over $sram_slew_bound]
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
@@ -104,8 +140,11 @@ for {set round 1} {$round <= 3} {incr round} {
     read_extracted eco_round
     set setup_slack [worst_slack -max]
     set hold_slack  [worst_slack -min]
-    puts [format "repair round %d: setup %.3f ns, hold %.3f ns" $round $setup_slack $hold_slack]
-    if {$setup_slack >= 0 && $hold_slack >= 0} {
+    set cap_count   [sta::max_capacitance_violation_count]
+    set sram_count  [dict size [sram_inputs_over $sram_slew_bound]]
+    puts [format "repair round %d: setup %.3f ns, hold %.3f ns, %d load and %d SRAM slew violations" \
+        $round $setup_slack $hold_slack $cap_count $sram_count]
+    if {$setup_slack >= 0 && $hold_slack >= 0 && $cap_count == 0 && $sram_count == 0} {
         break
     }
 }

@@ -17,6 +17,10 @@ set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
 
+# The typical corner serves the skew measurement and the hand-off views.
+set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $sram_dir/lib/${sram_cell}_typ_1p20V_25C.lib]
+
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
 

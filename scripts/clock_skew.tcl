@@ -9,9 +9,6 @@ set clock_tree_built 1
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                   $sram_dir/lib/${sram_cell}_typ_1p20V_25C.lib]
-
 # With several corners in one session a generated clock's latency mixes them,
 # so each corner is measured in a session of its own.
 if {[llength $stage_corners] != 1 || ![info exists ${stage_corners}_libs]} {
@@ -45,6 +42,8 @@ if {[info exists ::env(CLOCK_SKEW_SPEF)] && $::env(CLOCK_SKEW_SPEF) ne ""} {
     set parasitics "read from $::env(CLOCK_SKEW_SPEF)"
 } elseif {$routed} {
     set spef_file $flow_dir/clock_skew_${stage_input}_${stage_corners}.spef
+    source [file join [file dirname [info script]] .. flow extract.tcl]
+    use_cut_resistance
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
     write_spef $spef_file
     read_spef $spef_file
