@@ -30,7 +30,7 @@ include tools/tools.mk
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 STAGE_DEPS  = flow/settings.tcl flow/open.tcl tools/layout_options.tcl $(CONSTRAINTS)
 
-.PHONY: all ci synth floorplan taps scan pdn place stitch detail cts groute route eco final gds reports picture check sim reset-x equiv equiv-final scan-shift scan-shift-broken ci-sources ci-layout ir-map signoff clean
+.PHONY: all ci synth floorplan taps scan pdn place stitch detail cts groute route eco final gds handoff reports picture check sim reset-x equiv equiv-final scan-shift scan-shift-broken ci-sources ci-layout ir-map signoff clean
 
 all: reports check
 
@@ -103,6 +103,17 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.v scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --out $@ > $(FLOW_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	@tail -3 $(FLOW_DIR)/gds.log
+
+# Views for the chip: abstract, netlist, parasitics and the functional SDC
+# from the slow session, and a timing view from a session for each corner.
+HANDOFF_CORNERS = slow typ fast
+handoff_views   = $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_DIR)/handoff/msp_$(corner).lib)
+
+handoff: $(handoff_views) $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/handoff/msp_%.lib: $(FLOW_DIR)/final.v flow/handoff.tcl $(STAGE_DEPS)
+	@mkdir -p $(FLOW_DIR)/handoff
+	HANDOFF_CORNER=$* $(call run_layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_$*.log)
 
 # Global route alone, to judge congestion and timing before detailed routing.
 groute: $(FLOW_DIR)/cts.odb
