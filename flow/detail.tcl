@@ -47,7 +47,7 @@ detailed_placement
 # farthest register. They and the buffers that the repair gives them go on
 # Metal4 to TopMetal1.
 set reset_nets [list [[[lindex $reset_cells end] findITerm X] getNet] [$block findNet rst_n]]
-set_net_routing -layers Metal4-TopMetal1 [get_nets [lmap net $reset_nets {$net getName}]]
+set_net_layers Metal4-TopMetal1 [get_nets [lmap net $reset_nets {$net getName}]]
 
 estimate_parasitics -placement
 
