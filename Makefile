@@ -249,11 +249,12 @@ ir-map:
 #  Whole sign-off
 # ------------------------------------------------------------------------------
 
-# Every result from a clean checkout to GDS, the own checks, and one whole
-# sign-off run, whose figures are recorded in runs/signoff.csv. It runs
-# outside CI, as the sign-off takes about an hour and a half.
+# Every result from a clean checkout to GDS and the hand-off views, the own
+# checks, and one whole sign-off run, whose figures are recorded in
+# runs/signoff.csv. It runs outside CI, as the sign-off takes about three
+# hours.
 signoff:
-	$(MAKE) final gds picture check reset-x equiv equiv-final scan-shift scan-shift-broken clock-skew
+	$(MAKE) final gds handoff picture check reset-x equiv equiv-final scan-shift scan-shift-broken clock-skew
 	python3 scripts/check_pending.py $(FLOW_DIR)/reports/final_summary.rpt signoff/pending
 	signoff run signoff/msp.toml --record
 	$(MAKE) ir-map

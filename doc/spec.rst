@@ -815,3 +815,27 @@ addresses, which the sign-off's structure check found unread, are not
 decoded by design (section Ports). From the freeze on, every RTL
 change needs a reason from a report, a review or a failing test, and is
 recorded with the run that gave it.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views that the chip takes from the routed layout
+into ``build/flow/handoff/``, beside the GDS of ``make gds``. They are listed
+in the following table.
+
+==========================================  ==================================================
+File                                        Content
+==========================================  ==================================================
+``msp.lef``                                 abstract, with every layer in use blocked over the die
+``msp_slow.lib``, ``msp_typ.lib``,          timing view of the functional mode at the slow,
+``msp_fast.lib``                            typical and fast corners
+``msp.v``                                   final netlist, without fill cells
+``msp.spef``                                extracted parasitics at nominal capacitance
+``msp_func.sdc``                            functional-mode constraints as the block is timed
+==========================================  ==================================================
+
+Each timing view is written in a session with only its own corner loaded,
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output. The inputs are given ideal drivers for the views, so that
+the chip counts its own drivers once.
+
