@@ -148,6 +148,33 @@ figures.
      - 1,255
      - 0
      - 68%
+   * - R7
+     - fd27737, built again in a clean clone of 99fe41e
+     - final, GDS
+     - 0.000
+     - 0.000
+     - 0.080
+     - not recorded
+     - 0
+     - 68%
+   * - R8
+     - a70b4fc (via resistance, SRAM input buffers, load rounds, reset layers)
+     - final, GDS
+     - 0.000
+     - 0.000
+     - 0.086
+     - 1,208
+     - 0
+     - 68%
+   * - R9
+     - 3ea0aef (tree builder skew bound 0.25 ns)
+     - final, GDS
+     - 0.000
+     - 0.000
+     - 0.083
+     - 869
+     - 0
+     - 68%
 
 Records
 =======
@@ -158,4 +185,5 @@ The runs that decided something have a record each:
 - ``002_placement.rst``: the first placements, setup repair and the 62% outline (P1 to P4).
 - ``003_verification.rst``: the testbench, the mutants and their tests, and coverage.
 - ``004_routing.rst``: scan chains, the clock tree and the routing runs (R1 to R5).
-- ``005_signoff.rst``: the whole sign-off W1 and the layout R6 that answers it.
+- ``005_signoff.rst``: the whole sign-off W1 and the layouts R6 and R7 that answer it.
+- ``006_closure.rst``: the CI of the routed flow, the misses of R7 and the layout R8.
