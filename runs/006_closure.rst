@@ -156,6 +156,51 @@ these registers under ``[[retimed]]``, the rtl check passed 7 of 7 items, and
 500 of 53,054 compare points rest on 20,000 random cycles. The cause of the
 next-state difference was not found.
 
+Whole sign-off W2
+=================
+
+W2 is ``make signoff`` at 3ea0aef on R9: the flow's own checks, the hand-off
+views and ``signoff run signoff/msp.toml --record``, with every check in the
+func, shift and mbist modes at the slow, typical and fast corners. The own
+checks passed (skew 0.475, 0.320 and 0.247 ns, every chain shifted, the cut
+chain 21 found, the final netlist proved equal to the RTL), and the sign-off
+ended as follows, after 83 minutes, 73 of them in DRC.
+
+::
+
+  PASS  electrical   28 of 28 items passed
+  PASS  slack        63 of 63 items passed
+  PASS  clocks       30 of 30 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  rtl          7 of 7 items passed
+          note: not a full proof: 502 of 53054 compare points rest on 20000
+          random cycles
+  PASS  drc          3 of 3 items passed, 4387 s
+  PASS  faults       1 of 1 items passed
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: setup_slack_ns=0.086947 hold_slack_ns=0.069618 power_mw=62.888
+  SIGNOFF PASS msp: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Its main figures are given in the following table.
+
+==========================================  ===========================
+Figure                                      W2
+==========================================  ===========================
+Setup slack, worst (shift, slow)            +0.087 ns
+Setup slack, func and mbist, slow           +0.107 ns
+Hold slack, worst (shift, fast)             +0.070 ns
+Clock skew and port skew, sign-off's        0.429 and 0.181 ns
+Worst clock slew                            79.5 ps
+IR drop, VDD and VSS                        3.89 mV (0.32%), 3.69 mV
+Power, workload, typical corner             62.9 mW (clock 30.3 mW)
+Cells placed, utilization                   149,490, 68.2%
+Wire length                                 11.89 m
+Coverage, lines and branches                99.4% and 95.0%
+==========================================  ===========================
+
+``runs/signoff.csv`` was written by this run's ``--record``.
+
 Not checked
 ===========
 

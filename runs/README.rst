@@ -14,7 +14,7 @@ corners with the tree built, on extracted wires, as the flow reads it after
 its repair stage. Scan flops, clock gates, 5% derates and the 190 ps setup
 and 50 ps hold uncertainty are in throughout. Overflow counts tracks over the
 adjusted capacity of the global route. Area is the standard-cell and macro
-area over the core. W1 is the whole sign-off, with the sign-off's own
+area over the core. W1 and W2 are whole sign-off runs, with the sign-off's own
 figures.
 
 .. list-table::
@@ -175,6 +175,15 @@ figures.
      - 869
      - 0
      - 68%
+   * - W2
+     - whole sign-off of R9 (make signoff at 3ea0aef)
+     - sign-off, all modes and corners, SIGNOFF PASS
+     - +0.087
+     - 0.000
+     - +0.070
+     - n/a
+     - 0 (router and GDS)
+     - 68.2%
 
 Records
 =======
@@ -186,4 +195,4 @@ The runs that decided something have a record each:
 - ``003_verification.rst``: the testbench, the mutants and their tests, and coverage.
 - ``004_routing.rst``: scan chains, the clock tree and the routing runs (R1 to R5).
 - ``005_signoff.rst``: the whole sign-off W1 and the layouts R6 and R7 that answer it.
-- ``006_closure.rst``: the CI of the routed flow, the misses of R7 and the layout R8.
+- ``006_closure.rst``: the CI of the routed flow, the misses of R7, the layouts R8 and R9, and the whole sign-off W2.
