@@ -46,7 +46,7 @@ Routing runs
 ============
 
 R1 read the guides back from a file into a session of its own. The guides
-differed from the repaired routes in 7,711 places (``GRT-1282``), and the
+differed from the repaired routes in 7,711 places, and the
 detailed route made long detours. Extracted, setup missed by 4.59 ns on
 nets such as ``_019232_``, routed 2,480 um between pins 320 um apart, round
 the east end of the middle SRAM row. The route stage now repairs and routes

@@ -149,7 +149,7 @@ Comparison with the RTL
 The sign-off's rtl check on R7 failed with 720 of 16,889 registers' next
 states different, all of them the track units' pair and best-match
 registers, and 1,764 undecided, with no counterexample named. A synthesis
-with only provable rewrites (``synthesize -provable``, in a folder of its own,
+with only provable rewrites (in a folder of its own,
 taken to the final layout) gave the same 720. The equivalence checker proves
 the final netlist equal to the RTL over sequences (``make equiv-final``). With
 these registers under ``[[retimed]]``, the rtl check passed 7 of 7 items, and
