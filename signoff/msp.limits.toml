@@ -1,4 +1,4 @@
-# Vierzon-MSP sign-off limits, from the statement of work
+# Vierzon-MSP sign-off limits of the specification
 kind = "block"
 kit  = "ihp-sg13g2"
 
@@ -110,3 +110,15 @@ max    = 40
 [[goal]]
 figure = "bench_max_cycles_per_crossing"
 max    = 4.0
+
+# Outline fixed at RTL freeze: core 2,686.56 x 1,678.32 um (1.60:1) and die
+# 2,706.72 x 1,701.00 um, sized for 62% utilization at the start of placement
+[[goal]]
+figure = "die_area_um2"
+max    = 4604131
+
+[[goal]]
+figure = "core_aspect"
+value  = "core_width_um / core_height_um"
+min    = 1.58
+max    = 1.62
