@@ -213,11 +213,11 @@ module msp_track_unit
 
   // Segments 2p and 2p + 1 of each station are paired here, and the last two
   // levels of the six-way minimum follow in the next cycle.
-  logic       pair_odd        [3][3];
-  logic       pair_match_q    [3][3];
-  logic       pair_odd_q      [3][3];
-  logic       pair_below_q    [3][3];
-  logic [9:0] pair_distance_q [3][3];
+  logic [2:0]       pair_odd        [3];
+  logic [2:0]       pair_match_q    [3];
+  logic [2:0]       pair_odd_q      [3];
+  logic [2:0]       pair_below_q    [3];
+  logic [2:0][9:0]  pair_distance_q [3];
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin

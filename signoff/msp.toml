@@ -38,19 +38,6 @@ stage  = "layout"
 reason = "the layout flow swaps the flops for scan flops, stitches the 32 chains and moves the clock gates' test enables to scan_en"
 
 # ------------------------------------------------------------------------------
-#  Comparison with the RTL
-# ------------------------------------------------------------------------------
-
-# The register-by-register proof finds the next states of these registers
-# different from the RTL, 720 bits in all, and names no counterexample. The
-# same came out of a synthesis with provable rewrites alone, while the
-# equivalence checker proves the final netlist equal to the RTL over every
-# sequence (make equiv-final). What they feed is compared over the random runs.
-[[retimed]]
-registers = ["g_unit[*].u_unit.pair_*", "g_unit[*].u_unit.best_*"]
-reason    = "the proof of next states fails on the track units' pair and best-match registers, which the equivalence checker proves equal to the RTL over sequences, so their outputs are compared over the random runs"
-
-# ------------------------------------------------------------------------------
 #  Power
 # ------------------------------------------------------------------------------
 
