@@ -239,11 +239,18 @@ clock-skew: $(FLOW_DIR)/$(CLOCK_SKEW_STAGE).odb
 #  IR maps
 # ------------------------------------------------------------------------------
 
-# Drawn from the pin voltages of the last whole sign-off run.
-SIGNOFF_OUT ?= build/signoff/msp
+# Drawn from the pin voltages of the last whole sign-off run, over the layout
+# that it read. The title names that run, for example
+# make ir-map SIGNOFF_OUT=build/signoff_w2 FLOW_DIR=build/flow_r9 IR_MAP_TITLE="W2, layout R9, workload activity"
+# IR_MAP_SCALE fixes the top of the colour scale in mV, so that two maps of one
+# rail can be compared.
+SIGNOFF_OUT  ?= build/signoff/msp
+IR_MAP_TITLE ?= Last whole sign-off, layout $(FLOW_DIR)
+IR_MAP_SCALE ?=
 
 ir-map:
-	python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir doc/images
+	python3 scripts/ir_map.py --voltages $(SIGNOFF_OUT)/ir --def $(FLOW_DIR)/final.def \
+	    --title "$(IR_MAP_TITLE)" --out-dir doc/images --prefix ir $(if $(IR_MAP_SCALE),--scale-mv $(IR_MAP_SCALE))
 
 # ------------------------------------------------------------------------------
 #  Whole sign-off
