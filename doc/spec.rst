@@ -808,13 +808,21 @@ RTL freeze
 ==========
 
 The RTL is frozen at the revision that the routed layout of run R5 was
-built from. The layout runs of that milestone called for no change of the
-RTL: the recovery miss of the core reset was closed by placing the reset
+built from. The layout runs up to R5 called for no change of the RTL: the
+recovery miss of the core reset was closed by placing the reset
 root at the centre of the core, and the byte offset bits of the AXI
 addresses, which the sign-off's structure check found unread, are not
 decoded by design (section Ports). From the freeze on, every RTL
 change needs a reason from a report, a review or a failing test, and is
 recorded with the run that gave it.
+
+One change has been made since the freeze. The pair registers of the track
+unit (``pair_match_q``, ``pair_odd_q``, ``pair_below_q``,
+``pair_distance_q``) are declared with a packed inner dimension, because
+the sign-off's reading of the RTL and synthesis named the elements of the
+unpacked inner dimension in opposite orders, and its comparison with the
+RTL then paired mirrored registers. The logic is unchanged. The report and
+the runs that followed are recorded under run R10.
 
 Hand-off views
 ==============

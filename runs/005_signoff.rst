@@ -130,7 +130,8 @@ own equiv check between the final and the synthesized netlist passed, but
 the sign-off's comparison with its reading of the RTL finds 720 registers of
 the track units' pair and best-candidate logic different and leaves 1,764
 undecided. Its report names no counterexample. The cause was not found in
-this milestone, and the item stays in ``signoff/pending``.
+run W1, and the item stays in ``signoff/pending``. The cause was found at
+run R10, and is recorded there.
 
 Layouts after W1
 ================
