@@ -40,5 +40,67 @@ source [file join [file dirname [info script]] pins.tcl]
 
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+# ------------------------------------------------------------------------------
+#  SRAM read registers
+# ------------------------------------------------------------------------------
+
+# The read data leaves under 0.8 ns of the period after the macro's slow-corner
+# access time, so each register behind an output pin must sit at that pin. The
+# timing-driven placement put some of the middle row's registers beside their
+# loads on the far side of the macro, and their wires ran 2.3 mm round the row
+# (run R10). Each such register, and any buffer or inverter that the placement
+# put between it and the pin, moves to the pin, just beyond the halo. The
+# detail stage legalizes them. A pin whose net leads to anything but the
+# wrapper's read register keeps its cells where they are.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set read_halo [expr {round(44.0 * $dbu)}]
+set moved 0
+set kept  0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach output [$macro getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        lassign [$output getAvgXY] found pin_x pin_y
+        set cells {}
+        set other 0
+        set nets [list [$output getNet]]
+        while {[llength $nets] > 0} {
+            set net  [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach load [$net getITerms] {
+                set inst   [$load getInst]
+                set master [[$inst getMaster] getName]
+                if {$inst eq $macro || ![$load isInputSignal]} continue
+                if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                    lappend cells $inst
+                    foreach term [$inst getITerms] {
+                        if {[$term isOutputSignal]} {
+                            lappend nets [$term getNet]
+                        }
+                    }
+                } elseif {[[$load getMTerm] getName] eq "D" && [string match *.dout_q* [$inst getName]]} {
+                    lappend cells $inst
+                } else {
+                    set other 1
+                }
+            }
+        }
+        if {$other} {
+            incr kept
+            continue
+        }
+        foreach inst $cells {
+            set height [[$inst getMaster] getHeight]
+            set y [expr {$pin_y > $middle_y ? [$box yMax] + $read_halo : [$box yMin] - $read_halo - $height}]
+            $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
+            incr moved
+        }
+    }
+}
+puts "SRAM read registers and their buffers placed at their pins: $moved cells, $kept pins left"
+
 write_db  $flow_dir/place.odb
 write_def $flow_dir/place.def
