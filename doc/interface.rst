@@ -17,6 +17,12 @@ that ends the cycle. Beat 0 carries ``stN_frame`` high. The receivers accept a
 crossing in a cycle of frame phase 0 while ``CTRL.RUN`` is set and they are not
 realigning. The links are never stalled.
 
+The checks of an accepted crossing reach the registers at the sixth ``clk``
+edge after the edge that samples its beat 0. At that edge every link that
+failed a check sets its bit in ``LINK_ERR`` and counts one in its
+``ERR_CNTn``. ``LINK_ERR.PHASE_MOVED`` is set at the second edge after the
+one that samples the markers that end a realignment.
+
 Before ``CTRL.RUN`` is set, a link stream that is already running aligns the
 frame phase at its first marker. A user starts traffic by sending frames,
 then setting RUN, and the first crossing accepted is the first whose beat 0
@@ -47,6 +53,12 @@ and WVALID are both high: AWREADY and WREADY are then high together for one
 (BVALID or RVALID) follows within 8 ``clk_axi`` cycles and is held until BREADY
 or RREADY. No new address is taken until the response has been accepted.
 RDATA is 0 whenever RRESP is not OKAY.
+
+A register access acts one core cycle after the ``clk_axi`` edge that raises
+its ready signals. A write takes effect at the ``clk`` edge that ends the
+first core cycle with AWREADY and WREADY high. A read returns the value that
+the register holds in the first core cycle with ARREADY high, so an update at
+the edge that ends that cycle is not seen.
 
 Responses
 ---------
@@ -87,8 +99,8 @@ AXI table access, MBIST and slot reads on one SRAM      They never meet. Slot re
                                                         SLVERR.
 ``CTRL.RUN`` set again before the block is idle         The write is taken when TBL_VALID is set and no MBIST runs, and
                                                         crossings are accepted again from the next phase 0.
-MBIST start while running, or while crossings are in   Refused. The start is acknowledged, STATUS.MBIST_REFUSED and
-flight                                                  MBIST_STATUS.REFUSED set, and the tables are untouched.
+MBIST start while running, or while crossings are       Refused. The start is acknowledged, STATUS.MBIST_REFUSED and
+in flight                                               MBIST_STATUS.REFUSED set, and the tables are untouched.
 MBIST start while MBIST runs                            Refused in the same way. The running MBIST continues and sets
                                                         DONE at its end, while REFUSED stays set until the next accepted
                                                         start.
@@ -97,10 +109,17 @@ cycle                                                   the start see a busy blo
 Table access during MBIST                               SLVERR, read data 0.
 Write of 1 to ``CTRL.RUN`` during MBIST, or after it    SLVERR, RUN stays clear.
 before TBL_LOADED
-``LINK_ERR`` write of 1 in the cycle in which the same  The bit stays set.
-cause occurs again
-``ERR_CNTn`` write in the cycle in which its link       The counter becomes 1.
-counts an error
+``LINK_ERR`` write of 1 and a new error of the same     Each takes effect at its own ``clk`` edge (see Station links and
+cause, ``PHASE_MOVED`` included                         Transfers). A write at the edge of the error, or earlier, leaves
+                                                        the bit set. A later write clears it, and it stays clear until
+                                                        the cause occurs again.
+``ERR_CNTn`` write and an error counted on link n       At the same edge the write clears first and the error counts
+                                                        after it, so a write that clears both bytes leaves the counter
+                                                        at 1, as an earlier write does. After a later write the cleared
+                                                        bytes read 0.
+Register read at the edge of a hardware update          The read returns the value from before the update.
+``CTRL.TBL_LOADED`` write and an accepted MBIST start   TBL_VALID ends clear in either order. A write decided first is
+                                                        undone by the start, and a later one is refused (SLVERR).
 Configuration write (COEF, ETA_WIN, SEED_EN,            Taken at once. A crossing in flight may use the old or the new
 LINK_MASK) while crossings are accepted                 value for any of its steps (free).
 MBIST_CTRL Update-DR while a start request or its       Ignored.
@@ -131,15 +150,15 @@ Resets at the ports
 
 The behaviour of each port around a reset is given in the following table.
 
-==============  ==================================================================================
-Port            While in reset and after
-==============  ==================================================================================
-Station links   Ignored while the core is in reset. After it, RUN is clear until software sets it.
-Muon output     ``mu_valid``, ``mu_first`` and ``mu_data`` are low from the assertion of ``rst_n``.
-AXI             Every ready and valid output is low from the assertion of ``rst_n`` until the AXI
-                logic leaves reset, two ``clk`` edges and then two ``clk_axi`` edges after ``rst_n``
-                rises. An access offered in the first ``clk_axi`` cycle after that is taken.
-``s_axi_phase`` Low in reset and in the first core cycle after the core reset ends, then toggling.
-TAP             ``tdo`` is low while ``trst_n`` is low. An instruction scan in the first ``tck``
-                cycle after ``trst_n`` rises is taken.
-==============  ==================================================================================
+================  ==================================================================================
+Port              While in reset and after
+================  ==================================================================================
+Station links     Ignored while the core is in reset. After it, RUN is clear until software sets it.
+Muon output       ``mu_valid``, ``mu_first`` and ``mu_data`` are low from the assertion of ``rst_n``.
+AXI               Every ready and valid output is low from the assertion of ``rst_n`` until the AXI
+                  logic leaves reset, two ``clk`` edges and then two ``clk_axi`` edges after ``rst_n``
+                  rises. An access offered in the first ``clk_axi`` cycle after that is taken.
+``s_axi_phase``   Low in reset and in the first core cycle after the core reset ends, then toggling.
+TAP               ``tdo`` is low while ``trst_n`` is low. An instruction scan in the first ``tck``
+                  cycle after ``trst_n`` rises is taken.
+================  ==================================================================================

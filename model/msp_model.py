@@ -19,6 +19,8 @@ N_TABLES         = 5
 LATENCY          = 28
 FIRST_WORD_CYCLE = 25
 REALIGN_COUNT    = 4
+ERROR_EDGE       = 6
+MOVED_EDGE       = 2
 NULL_WORD        = 0x00000001
 COUNTER_MAX      = 0xFFFF
 
@@ -637,6 +639,7 @@ class Msp:
         self.accepted = []
         self.phase_moves = 0
         self.moved_pending = False
+        self.updates = []
 
     def in_flight(self, cycle=None):
         cycle = self.cycle if cycle is None else cycle
@@ -657,7 +660,7 @@ class Msp:
                                                         self.in_flight(cycle))
 
         if moved:
-            self.csr.link_err |= PHASE_MOVED
+            self.updates.append((cycle + MOVED_EDGE, None, None))
             self.phase_moves += 1
             self.moved_pending = True
 
@@ -681,14 +684,26 @@ class Msp:
                 self.accepted.append(self.open)
                 self.open = None
 
+        self.apply_updates(cycle)
         self.cycle += 1
         return self.outputs.pop(cycle, IDLE_OUTPUT)
+
+    def apply_updates(self, last_cycle):
+        # A register write made before step(c) takes effect at the edge that
+        # ends cycle c, ahead of the updates of that edge, which come here.
+        due = [update for update in self.updates if update[0] <= last_cycle]
+        self.updates = [update for update in self.updates if update[0] > last_cycle]
+        for _, link, cause in due:
+            if link is None:
+                self.csr.link_err |= PHASE_MOVED
+            else:
+                self.csr.count_error(link, cause)
 
     def process(self, crossing):
         causes, stations = check_links(self.links, self.csr.link_mask)
         for link, cause in enumerate(causes):
             if cause is not None:
-                self.csr.count_error(link, cause)
+                self.updates.append((crossing.start + ERROR_EDGE, link, cause))
                 crossing.causes |= 1 << (4 * link + cause)
         crossing.link_causes = causes
         crossing.stations = stations
@@ -706,5 +721,12 @@ class Msp:
             self.outputs[cycle] = Output(1, int(number == 0), word)
 
     def run(self, lines):
-        """Steps a list of pin lines and returns the output of every cycle."""
-        return [self.step(pins) for pins in lines]
+        """Steps a list of pin lines and returns the output of every cycle.
+
+        The register updates of the crossings stepped are all applied at the
+        end, as once the links have gone quiet. A write that must meet one of
+        them at its own edge is made between calls of step().
+        """
+        outputs = [self.step(pins) for pins in lines]
+        self.apply_updates(float("inf"))
+        return outputs

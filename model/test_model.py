@@ -447,6 +447,56 @@ class TestAxiCsr(unittest.TestCase):
         self.assertEqual(block.csr.link_err, 0x10E0E)
 
 
+class TestWriteAgainstError(unittest.TestCase):
+
+    # Crossing 8 fails the header check on link 1 and the marker check on
+    # link 3. Beat 0 is sampled at the edge that ends cycle 8, so the updates
+    # land at the edge that ends cycle 14, six edges later.
+    def sweep(self, address, data):
+        lines = Lines(24)
+        for start in range(0, 24, 4):
+            lines.put_crossing(start, start)
+        lines.put(1, 8, frame(1, 8, header=header(1, 0, 8, code=0xD)))
+        lines.put(3, 8, frame(3, 8), markers=(0, 0, 0, 0))
+        results = {}
+        for write_cycle in range(8, 20):
+            block = running_block()
+            block.csr.link_err = 0x10000
+            block.csr.err_cnt = [5, 5, 5, 5]
+            for cycle, pins in enumerate(lines.cycles):
+                if cycle == write_cycle:
+                    block.csr.write(address, data)
+                block.step(pins)
+            results[write_cycle - 14] = block.csr.read(address)[1]
+        return results
+
+    def test_link_err_write_of_one(self):
+        results = self.sweep(REG_LINK_ERR, 0x102)
+        for offset, value in results.items():
+            self.assertEqual(value, 0x10102 if offset <= 0 else 0x10000, offset)
+
+    def test_err_cnt_write(self):
+        results = self.sweep(REG_ERR_CNT1 + 8, 0xA5A50001)
+        for offset, value in results.items():
+            self.assertEqual(value, 1 if offset <= 0 else 0, offset)
+
+    def test_phase_moved_write_of_one(self):
+        # the realignment of test_markers_moved_for_good restarts at cycle 81,
+        # so PHASE_MOVED is set at the edge that ends cycle 83
+        lines = Lines(97)
+        for number in range(10):
+            lines.put_crossing(4 * number, number)
+        for number in range(10, 24):
+            lines.put_crossing(4 * number + 1, number)
+        for write_cycle in range(78, 90):
+            block = running_block()
+            for cycle, pins in enumerate(lines.cycles):
+                if cycle == write_cycle:
+                    block.csr.write(REG_LINK_ERR, PHASE_MOVED)
+                block.step(pins)
+            self.assertEqual(block.csr.link_err, 0x11111 if write_cycle <= 83 else 0x01111, write_cycle)
+
+
 # ------------------------------------------------------------------------------
 #  Whole block
 # ------------------------------------------------------------------------------

@@ -243,6 +243,41 @@
   end
 
   // --------------------------------------------------------------------------
+  // Built streams
+  // --------------------------------------------------------------------------
+
+  localparam int FAULT_MARKER   = 0;
+  localparam int FAULT_HEADER   = 1;
+  localparam int FAULT_TRAILER  = 2;
+  localparam int FAULT_CROSSING = 3;
+
+  // Empty frames, one every four lines from line 0, which the lead-out
+  // continues in the same phase.
+  function automatic void build_empty_stream(int frames);
+    for (int f = 0; f < frames; f++)
+      for (int beat = 0; beat < 4; beat++)
+        stream_mem[4 * f + beat] = empty_line(beat, 12'(f));
+    stream_length  = 4 * frames;
+    leadout_offset = stream_length;
+    leadout_number = 12'(frames);
+  endfunction
+
+  // Makes the frame that starts at the line fail one check on one link
+  // (0 to 3), and no earlier check.
+  function automatic void add_fault(int line, int link, int check);
+    case (check)
+      FAULT_MARKER:   stream_mem[line][256 + link] = 1'b0;
+      FAULT_HEADER:   stream_mem[line][64 * link + 28 +: 4] = 4'hD;
+      FAULT_TRAILER:  stream_mem[line + 3][64 * link + 60 +: 4] = 4'hA;
+      FAULT_CROSSING: begin
+        stream_mem[line][64 * link +: 12]          = stream_mem[line][64 * link +: 12] + 12'd1;
+        stream_mem[line + 3][64 * link + 32 +: 12] = stream_mem[line + 3][64 * link + 32 +: 12] + 12'd1;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Muon checker
   // --------------------------------------------------------------------------
 

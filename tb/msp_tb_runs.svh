@@ -306,6 +306,166 @@
                 $sformatf("silent links, mask %04b: LINK_ERR marker bits", mask));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Register accesses against hardware updates
+  // --------------------------------------------------------------------------
+
+  // An access takes effect at the edge after the clk_axi edge that raises its
+  // ready, which is aw_cycle - 1 or ar_cycle - 1. The errors of a crossing
+  // reach the registers ERROR_EDGE edges after the edge that samples its
+  // beat 0, and PHASE_MOVED MOVED_EDGE edges after the edge that samples the
+  // markers that end a realignment.
+  localparam int ERROR_EDGE    = 6;
+  localparam int MOVED_EDGE    = 2;
+  localparam int SWEEP_REACH   = 10;
+
+  localparam int SCENE_ERRORS  = 0;
+  localparam int SCENE_REALIGN = 1;
+
+  localparam int SWEEP_W1C     = 0;
+  localparam int SWEEP_CLEAR   = 1;
+  localparam int SWEEP_READ    = 2;
+
+  // The error scene fails the same checks in frames 3 and 6, so the access
+  // always finds the bits set and the counter above 0, and meets frame 6.
+  // The realign scene is in phase up to line 36 and one line late from 41:
+  // four crossings fail their marker checks, and after the drain the markers
+  // of line 81 end the realignment. Returns the edge of the update, counted
+  // from stream_base.
+  function automatic int build_sweep_stream(int scene, int link_a, int check_a, int link_b, int check_b);
+    if (scene == SCENE_REALIGN) begin
+      build_empty_stream(24);
+      for (int line = 96; line > 40; line--)
+        stream_mem[line] = stream_mem[line - 1];
+      stream_mem[40] = '0;
+      stream_length  = 97;
+      leadout_offset = 97;
+      return 81 + 1 + MOVED_EDGE;
+    end
+    build_empty_stream(9);
+    add_fault(12, link_a, check_a);
+    add_fault(24, link_a, check_a);
+    if (link_b >= 0) begin
+      add_fault(12, link_b, check_b);
+      add_fault(24, link_b, check_b);
+    end
+    return 24 + 1 + ERROR_EDGE;
+  endfunction
+
+  // Runs the stream with RUN set, and makes the access so that it lands
+  // offset edges after the update. The access posted just after post_edge is
+  // offered from the next clk_axi edge and taken at the one after, so it
+  // lands at post_edge + 5.
+  task automatic access_against_update(input int kind, input logic [15:0] addr, input logic [31:0] data,
+                                       input int update_edge, input int offset, output int seen_offset,
+                                       output logic [31:0] read_value);
+    logic [1:0] resp;
+    int         lead;
+    int         post_edge;
+
+    axi_edge();
+    lead = update_edge + SWEEP_REACH + 8;
+    post_edge = cycle + lead + lead % 2;
+    stream_ended = 1'b0;
+    leadout_stop = 1'b0;
+    check_mode   = CHECK_NULL;
+    stream_base  = post_edge + 5 - offset - update_edge;
+    link_mode    = LINK_STREAM;
+    wait (cycle > stream_base);
+    reg_write(REG_CTRL, CTRL_RUN);
+
+    wait (cycle >= post_edge);
+    #(drive_delay);
+    if (kind == SWEEP_READ) begin
+      axi_read_ex(addr, 0, 1'b0, read_value, resp);
+      seen_offset = (ar_cycle - 1) - (stream_base + update_edge);
+    end else begin
+      axi_write_ex(addr, data, 4'hF, 0, 1'b0, resp);
+      seen_offset = (aw_cycle - 1) - (stream_base + update_edge);
+    end
+    if (resp != OKAY)
+      fail($sformatf("access to %04h against an update gave %s", addr, resp_name(resp)));
+
+    wait (stream_ended);
+    reg_write(REG_CTRL, 32'd0);
+    leadout_stop = 1'b1;
+    wait (link_mode == LINK_IDLE);
+    wait_idle("access against an update");
+    repeat (4) @(posedge clk);
+    check_mode = CHECK_NONE;
+  endtask
+
+  // Sweeps one access over every edge from SWEEP_REACH before to SWEEP_REACH
+  // after the update, the meeting edge included, and accepts only the end
+  // state of that edge. A write at or before the update leaves it standing
+  // (bits set, counter at 1), a later one clears it. A read at the update
+  // returns the value from before it. Both outcomes must occur, and the
+  // meeting edge must give the first.
+  task automatic sweep_against_update(input string what, input int scene, input int kind,
+                                      input logic [15:0] addr, input logic [31:0] data,
+                                      input logic [31:0] bits, input logic [31:0] side,
+                                      input int link_a, input int check_a,
+                                      input int link_b, input int check_b);
+    int          update_edge;
+    int          seen;
+    int          stands_count = 0;
+    int          cleared_count = 0;
+    bit          meeting_stands = 1'b0;
+    logic [31:0] value_before;
+    logic [31:0] value_read;
+    logic [31:0] value_after;
+    logic [31:0] stands;
+    logic [31:0] cleared;
+    logic [31:0] got;
+    logic [31:0] want;
+
+    reg_write(REG_LINK_MASK, 32'd0);
+    for (int offset = -SWEEP_REACH; offset <= SWEEP_REACH; offset++) begin
+      reg_read(addr, value_before);
+      update_edge = build_sweep_stream(scene, link_a, check_a, link_b, check_b);
+      access_against_update(kind, addr, data, update_edge, offset, seen, value_read);
+      reg_read(addr, value_after);
+      if (seen != offset)
+        fail($sformatf("%s: access meant for offset %0d landed at offset %0d", what, offset, seen));
+
+      case (kind)
+        SWEEP_W1C: begin
+          stands  = value_before | side | bits;
+          cleared = (value_before | side) & ~bits;
+          got     = value_after;
+        end
+        SWEEP_CLEAR: begin
+          stands  = 32'd1;
+          cleared = 32'd0;
+          got     = value_after;
+        end
+        default: begin
+          stands  = value_before + 32'd1;
+          cleared = value_before + 32'd2;
+          got     = value_read;
+          if (value_after != value_before + 32'd2)
+            fail($sformatf("%s: %08h after the stream, expected %08h", what, value_after, value_before + 32'd2));
+        end
+      endcase
+      want = (seen <= 0) ? stands : cleared;
+      if (got != want)
+        fail($sformatf("%s, access %0d edges after the update: %08h (before %08h), the rule allows only %08h",
+                       what, seen, got, value_before, want));
+      if (got == stands)
+        stands_count++;
+      else if (got == cleared)
+        cleared_count++;
+      if (seen == 0 && got == stands)
+        meeting_stands = 1'b1;
+    end
+
+    if (stands_count == 0 || cleared_count == 0 || !meeting_stands)
+      fail($sformatf("%s: %0d trials as before the update, %0d as after it, meeting edge seen %b",
+                     what, stands_count, cleared_count, meeting_stands));
+    note($sformatf("%s: offsets %0d to %0d, %0d trials with the access first (meeting edge included), %0d with the update first",
+                   what, -SWEEP_REACH, SWEEP_REACH, stands_count, cleared_count));
+  endtask
+
   task automatic run_link_errors();
     logic [31:0] value;
     logic [31:0] lowest;
@@ -350,6 +510,16 @@
     silent_links(4'b1010);
     silent_links(4'b1111);
     silent_links(4'b0000);
+
+    // accesses against errors of the same cause, on links 1 to 4
+    sweep_against_update("LINK_ERR write of 1, links 1 and 3", SCENE_ERRORS, SWEEP_W1C, REG_LINK_ERR,
+                         32'h0000_0402, 32'h0000_0402, 32'd0, 0, FAULT_HEADER, 2, FAULT_TRAILER);
+    sweep_against_update("ERR_CNT2 write", SCENE_ERRORS, SWEEP_CLEAR, REG_ERR_CNT1 + 16'd4,
+                         32'hA5A5_0001, 32'd0, 32'd0, 1, FAULT_MARKER, -1, 0);
+    sweep_against_update("ERR_CNT4 write", SCENE_ERRORS, SWEEP_CLEAR, REG_ERR_CNT1 + 16'd12,
+                         32'hA5A5_0001, 32'd0, 32'd0, 3, FAULT_CROSSING, -1, 0);
+    sweep_against_update("ERR_CNT1 read", SCENE_ERRORS, SWEEP_READ, REG_ERR_CNT1,
+                         32'd0, 32'd0, 32'd0, 0, FAULT_TRAILER, -1, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -386,6 +556,10 @@
     if (status[ST_REALIGN] || status[ST_ACCEPTING])
       fail($sformatf("realign: STATUS %08h at the end", status));
     note($sformatf("realign: %0d phase moves in the case, REALIGN seen %b", phase_moves, realign_seen));
+
+    // PHASE_MOVED written 1 against the end of a realignment
+    sweep_against_update("LINK_ERR write of PHASE_MOVED", SCENE_REALIGN, SWEEP_W1C, REG_LINK_ERR,
+                         32'h0001_0000, 32'h0001_0000, 32'h0000_1111, -1, 0, -1, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -793,6 +967,16 @@
     reg_read(REG_STATUS, value);
     if (!value[ST_ACCEPTING] || value[ST_IDLE])
       fail($sformatf("STATUS %08h while running, expected ACCEPTING and not IDLE", value));
+
+    // configuration taken at once while crossings are accepted; the case has
+    // no segments, so its muon words do not depend on it
+    expect_write(REG_COEF_S2, 32'h0021_4365, 4'hF, OKAY, "COEF_S2 written while running");
+    expect_read(REG_COEF_S2, OKAY, 32'h0021_4365, "COEF_S2 read at once while running");
+    expect_write(REG_ETA_WIN, 32'h0000_0A05, 4'hF, OKAY, "ETA_WIN written while running");
+    expect_read(REG_ETA_WIN, OKAY, 32'h0000_0A05, "ETA_WIN read at once while running");
+    reg_read(REG_STATUS, value);
+    if (!value[ST_ACCEPTING])
+      fail($sformatf("STATUS %08h: the configuration writes came after the crossings", value));
     case_finish();
     case_check_registers();
     expect_read(table_address(0, 1, 0), OKAY, {8'd0, 8'd1, 16'h0000} ^ 32'h8000_5A01,
@@ -880,6 +1064,74 @@
 
   int start_run_wins   = 0;
   int start_mbist_wins = 0;
+
+  int start_refused_by_write = 0;
+  int start_after_write      = 0;
+  int write_refused_by_start = 0;
+  int loaded_before_start    = 0;
+  int loaded_refused         = 0;
+
+  // An MBIST start and a table write on an idle block: the start is refused
+  // while the write is in progress, and the write is refused once MBIST runs.
+  // A write that ends before the start is decided leaves both taken. With
+  // loaded set the write is TBL_LOADED instead, which never stops the start
+  // and is undone by it or refused, so TBL_VALID ends clear.
+  task automatic start_against_write(input int trial, input bit loaded);
+    logic [31:0] status;
+    logic [31:0] word;
+    logic [1:0]  resp;
+    logic [15:0] addr;
+    logic [31:0] data;
+    bit          write_taken;
+    bit          mbist_taken;
+    string       what;
+
+    addr = loaded ? REG_CTRL : table_address(0, 2, 5);
+    data = loaded ? CTRL_TBL_LOADED : (32'h5A00_0000 | 32'(trial));
+    what = $sformatf("start against a %s write, offset %0d", loaded ? "TBL_LOADED" : "table", trial - 8);
+    core_reset_pulse(4 + trial % 2, 1.3);
+    wait_axi_ready();
+    fork
+      mbist_start(4'b0000);
+      begin
+        repeat (5) @(tap_shift_dr);
+        @(negedge tck);
+        #(2.0 * tck_period + real'(trial - 8) * clk_period + 0.6);
+        axi_write_ex(addr, data, 4'hF, 0, 1'b0, resp);
+      end
+    join
+    repeat (24) @(posedge clk);
+    read_status(status);
+    write_taken = (resp == OKAY);
+    mbist_taken = status[ST_BUSY] || status[ST_DONE];
+
+    if (loaded) begin
+      if (!mbist_taken || status[ST_REFUSED] || status[ST_TBL_VALID] || (resp != OKAY && resp != SLVERR))
+        fail($sformatf("%s: write %s and STATUS %08h, expected MBIST running and TBL_VALID clear",
+                       what, resp_name(resp), status));
+      else if (write_taken)
+        loaded_before_start++;
+      else
+        loaded_refused++;
+    end else if (write_taken && !mbist_taken) begin
+      if (!status[ST_REFUSED])
+        fail($sformatf("%s: no MBIST and no refusal (STATUS %08h)", what, status));
+      reg_read(addr, word);
+      if (word != data)
+        fail($sformatf("%s: word %08h after the refused start, expected %08h", what, word, data));
+      start_refused_by_write++;
+    end else if (write_taken && mbist_taken) begin
+      if (status[ST_REFUSED])
+        fail($sformatf("%s: MBIST runs with REFUSED set", what));
+      start_after_write++;
+    end else if (resp == SLVERR && mbist_taken) begin
+      if (status[ST_REFUSED])
+        fail($sformatf("%s: MBIST runs with REFUSED set", what));
+      write_refused_by_start++;
+    end else begin
+      fail($sformatf("%s: write %s and STATUS %08h, one of them must be taken", what, resp_name(resp), status));
+    end
+  endtask
 
   task automatic run_mbist();
     logic [31:0] value;
@@ -971,6 +1223,24 @@
                      start_run_wins, start_mbist_wins));
     else
       note($sformatf("start against RUN: RUN won %0d and MBIST %0d trials", start_run_wins, start_mbist_wins));
+
+    // start against a table write and a TBL_LOADED write, over the cycles around the start
+    for (int trial = 0; trial < 28; trial++)
+      start_against_write(trial, 1'b0);
+    if (start_refused_by_write == 0 || write_refused_by_start == 0)
+      fail($sformatf("start against a table write: start refused %0d, write refused %0d, both taken %0d trials, the sweep missed the meeting",
+                     start_refused_by_write, write_refused_by_start, start_after_write));
+    else
+      note($sformatf("start against a table write: start refused %0d, write refused %0d, both taken %0d trials",
+                     start_refused_by_write, write_refused_by_start, start_after_write));
+    for (int trial = 0; trial < 28; trial++)
+      start_against_write(trial, 1'b1);
+    if (loaded_before_start == 0 || loaded_refused == 0)
+      fail($sformatf("start against TBL_LOADED: write first %0d, refused %0d trials, the sweep missed the meeting",
+                     loaded_before_start, loaded_refused));
+    else
+      note($sformatf("start against TBL_LOADED: write first %0d, refused %0d trials, TBL_VALID clear in all",
+                     loaded_before_start, loaded_refused));
 
     // tables reloaded, traffic, and a start refused while running
     core_reset_pulse(4, 1.3);
