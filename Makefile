@@ -159,8 +159,15 @@ sim:
 	@mkdir -p $(FLOW_DIR)/sim
 	@printf '%s\n' +define+FUNCTIONAL $(foreach dir,$(RTL_INCLUDES) $(BENCH_INCLUDES),+incdir+$(dir)) \
 	    $(foreach model,$(SRAM_MODELS) $(CELL_MODELS),-v $(model)) $(RTL_FILES) $(BENCH_FILES) > $(FLOW_DIR)/sim/files.f
-	$(if $(TEST),$(call run_simulation,$(FLOW_DIR)/sim/files.f,$(BENCH_TOP),$(TEST),$(FLOW_DIR)/sim/run.log),\
-	    $(foreach test,$(BENCH_TESTS),$(call run_simulation,$(FLOW_DIR)/sim/files.f,$(BENCH_TOP),$(subst @, ,$(test)),$(FLOW_DIR)/sim/$(subst @,_,$(subst =,_,$(subst +,,$(test)))).log)$(newline)))
+	$(if $(TEST),$(call run_bench,$(TEST),$(FLOW_DIR)/sim/run.log),\
+	    $(foreach test,$(BENCH_TESTS),$(call run_bench,$(subst @, ,$(test)),$(FLOW_DIR)/sim/$(subst @,_,$(subst =,_,$(subst +,,$(test)))).log)$(newline)))
+
+# The simulator ends with status 0 after the bench's own failure report, so
+# each log must hold the bench's pass line.
+define run_bench
+	$(call run_simulation,$(FLOW_DIR)/sim/files.f,$(BENCH_TOP),$(1),$(2))
+	@grep -q '^BENCH PASS' $(2) || { grep -E 'BENCH FAIL|FAIL' $(2) | head -5; echo "$(2): no BENCH PASS"; exit 1; }
+endef
 
 # Four-state check that no control output is unknown once reset has acted.
 reset-x:
