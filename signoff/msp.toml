@@ -44,7 +44,13 @@ reason = "the layout flow swaps the flops for scan flops, stitches the 32 chains
 # The ten TopMetal2 supply taps, five a net, at x = W/10 to 9W/10 of the die on
 # the outermost strap of each net. The flow writes the same points to
 # build/flow/power_taps.toml from the grid it builds.
+# Power and drop are taken over the sustained traffic of the workload run,
+# between the bench's window figures. The run spends most of its time loading
+# the tables over AXI, which the whole-run average of W2 included.
 [power]
+workload = "test=workload"
+from_ns  = "traffic_start_ns"
+to_ns    = "traffic_end_ns"
 sources.VDD = [["TopMetal2", 270.67, 1655.50], ["TopMetal2", 1353.36, 1655.50], ["TopMetal2", 2436.05, 1655.50],
                ["TopMetal2", 812.01, 15.34], ["TopMetal2", 1894.70, 15.34]]
 sources.VSS = [["TopMetal2", 812.01, 1675.50], ["TopMetal2", 1894.70, 1675.50],

@@ -161,11 +161,18 @@
                      case_name, value, want, expect_skipped, leadout_groups));
   endtask
 
+  // The power window covers the sustained traffic only: from the first muon
+  // word, when every stage is busy, to the end of the stream. Configuration
+  // and table loading, which take most of the run, stay out of it.
   task automatic run_case_scenario(input string name);
     power_on_reset();
     load_case(name);
     case_configure();
     case_start(0);
+    wait (expect_next >= 0);
+    $display("FIGURE traffic_start_ns %0d", $time);
+    wait (stream_ended);
+    $display("FIGURE traffic_end_ns %0d", $time);
     case_finish();
     case_check_registers();
   endtask
