@@ -45,13 +45,17 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 # ------------------------------------------------------------------------------
 
 # The read data leaves under 0.8 ns of the period after the macro's slow-corner
-# access time, so each register behind an output pin must sit at that pin. The
-# timing-driven placement put some of the middle row's registers beside their
-# loads on the far side of the macro, and their wires ran 2.3 mm round the row
-# (run R10). Each such register, and any buffer or inverter that the placement
-# put between it and the pin, moves to the pin, just beyond the halo. The
-# detail stage legalizes them. A pin whose net leads to anything but the
-# wrapper's read register keeps its cells where they are.
+# access time, so each register behind an output pin must sit on the pin's side
+# of the macro. The timing-driven placement put some of the middle row's
+# registers beside their loads on the far side, and their wires ran 2.3 mm
+# round the row (run R10). A register below the middle of a macro whose pins
+# face north counts as on the far side, since legalization pushes one that
+# overlaps the macro out of its nearer edge (run R14). Such a register, and
+# any buffer or inverter that the placement put between it and the pin, moves
+# to the pin, just beyond the halo. The others stay where the placement put them, since moving all 480 to the
+# pins crowded the middle row's pin edge (run R12). The detail stage legalizes
+# the moved cells. A pin whose net leads to anything but the wrapper's read
+# register keeps its cells where they are.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set read_halo [expr {round(44.0 * $dbu)}]
@@ -64,8 +68,10 @@ foreach macro [$block getInsts] {
     foreach output [$macro getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
         lassign [$output getAvgXY] found pin_x pin_y
+        set pin_above [expr {$pin_y > $middle_y}]
         set cells {}
         set other 0
+        set far   0
         set nets [list [$output getNet]]
         while {[llength $nets] > 0} {
             set net  [lindex $nets 0]
@@ -83,6 +89,10 @@ foreach macro [$block getInsts] {
                     }
                 } elseif {[[$load getMTerm] getName] eq "D" && [string match *.dout_q* [$inst getName]]} {
                     lappend cells $inst
+                    lassign [$inst getLocation] x y
+                    if {$pin_above ? $y < $middle_y : $y > $middle_y} {
+                        set far 1
+                    }
                 } else {
                     set other 1
                 }
@@ -92,15 +102,16 @@ foreach macro [$block getInsts] {
             incr kept
             continue
         }
+        if {!$far} continue
         foreach inst $cells {
             set height [[$inst getMaster] getHeight]
-            set y [expr {$pin_y > $middle_y ? [$box yMax] + $read_halo : [$box yMin] - $read_halo - $height}]
+            set y [expr {$pin_above ? [$box yMax] + $read_halo : [$box yMin] - $read_halo - $height}]
             $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
             incr moved
         }
     }
 }
-puts "SRAM read registers and their buffers placed at their pins: $moved cells, $kept pins left"
+puts "SRAM read registers on the far side of their macro, moved with their buffers: $moved cells, $kept pins left"
 
 write_db  $flow_dir/place.odb
 write_def $flow_dir/place.def
