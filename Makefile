@@ -30,7 +30,7 @@ include tools/tools.mk
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 STAGE_DEPS  = flow/settings.tcl flow/open.tcl tools/layout_options.tcl $(CONSTRAINTS)
 
-.PHONY: all ci synth floorplan taps scan pdn place stitch detail cts groute route eco final gds handoff reports picture check sim reset-x equiv equiv-final scan-shift scan-shift-broken ci-sources ci-layout ir-map signoff clean
+.PHONY: all ci synth floorplan taps scan pdn place stitch detail cts groute route eco final gds handoff reports picture check sim reset-x equiv equiv-final scan-shift scan-shift-broken ci-sources ci-layout ir-map slew-compare signoff clean
 
 all: reports check
 
@@ -258,6 +258,23 @@ IR_MAP_SCALE ?=
 ir-map:
 	python3 scripts/ir_map.py --voltages $(SIGNOFF_OUT)/ir --def $(FLOW_DIR)/final.def \
 	    --title "$(IR_MAP_TITLE)" --out-dir doc/images --prefix ir $(if $(IR_MAP_SCALE),--scale-mv $(IR_MAP_SCALE))
+
+# ------------------------------------------------------------------------------
+#  Slews of the flow against the sign-off's
+# ------------------------------------------------------------------------------
+
+# Every pin's slew as the repair stage reads it, beside OpenSTA's reading set
+# up as the sign-off sets it, on the sign-off's slow parasitics of the last
+# whole run. Tables of the SRAM inputs and the 50 worst slews go to
+# reports/slew_compare_*.tsv.
+slew-compare: $(FLOW_DIR)/final.v
+	SLEW_TABLE=$(FLOW_DIR)/reports/layout_slews.tsv FLOW_SDC=constraints/flow.sdc \
+	    $(call run_layout,scripts/layout_slews.tcl,$(FLOW_DIR)/layout_slews.log)
+	SLEW_DEF=$(FLOW_DIR)/final.def SLEW_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	    SLEW_TABLE=$(FLOW_DIR)/reports/layout_slews.tsv SLEW_REPORT_DIR=$(FLOW_DIR)/reports \
+	    openroad -no_splash -exit scripts/slew_compare.tcl > $(FLOW_DIR)/slew_compare.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/slew_compare.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/slew_compare.rpt
 
 # ------------------------------------------------------------------------------
 #  Whole sign-off

@@ -76,6 +76,70 @@ foreach bterm [$block getBTerms] {
 # beside it. The fillers give way first, and come back after the repairs.
 remove_fillers
 global_route -start_incremental
+
+# The earlier repairs buffer the tie nets like any other, so the tied SRAM
+# inputs (A_BIST_BM, A_DLY) sit behind chains of inverters. The flow's timer
+# gives a cell whose input is constant no slew, while sign-off times it as if
+# it switched: on R9 it read 0.498 ns at A_BIST_BM[10] of
+# g_group[1].u_group.u_sram3 where the flow read 0.058 ns. Each SRAM input that
+# such a chain ties is moved back onto a tie net of its value, and drivers left
+# without loads go.
+set tie_nets {}
+foreach {value master} {1 sg13g2_tiehi 0 sg13g2_tielo} {
+    foreach tie [get_cells -quiet -filter "ref_name == $master"] {
+        set net [$block findNet [get_full_name [get_nets -of_objects \
+            [get_pins -of_objects $tie -filter "direction == output"]]]]
+        if {$net ne "NULL"} {
+            dict set tie_nets $value $net
+            break
+        }
+    }
+}
+set emptied {}
+foreach inst [get_cells -filter "ref_name == $sram_cell"] {
+    foreach iterm [[$block findInst [get_full_name $inst]] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+        set driver [[$net getFirstOutput] getInst]
+        set inverted 0
+        while {[regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+            set inverted [expr {$inverted ^ ($kind eq "inv")}]
+            set input_net [[$driver findITerm A] getNet]
+            if {$input_net eq "NULL" || [$input_net getFirstOutput] eq "NULL"} break
+            set driver [[$input_net getFirstOutput] getInst]
+        }
+        if {$driver eq [[$net getFirstOutput] getInst]} continue
+        switch -- [[$driver getMaster] getName] {
+            sg13g2_tiehi { set value [expr {1 ^ $inverted}] }
+            sg13g2_tielo { set value [expr {0 ^ $inverted}] }
+            default      { continue }
+        }
+        if {![dict exists $tie_nets $value]} {
+            error "no tie cell of value $value for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        $iterm disconnect
+        $iterm connect [dict get $tie_nets $value]
+        lappend emptied [$net getName]
+    }
+}
+set moved [llength $emptied]
+set removed 0
+while {[llength $emptied]} {
+    set net [$block findNet [lindex $emptied 0]]
+    set emptied [lrange $emptied 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} continue
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input_net ne "NULL"} {
+        lappend emptied [$input_net getName]
+    }
+    incr removed
+}
+puts "tied SRAM inputs: $moved moved onto tie nets, $removed drivers removed"
+
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 detailed_placement
@@ -85,12 +149,12 @@ global_route -end_incremental
 #  SRAM input slews
 # ------------------------------------------------------------------------------
 
-# On a long resistive wire from a small driver, the repair reads the slew at an
-# SRAM input up to three times lower than the sign-off timer (0.37 against
-# 1.17 ns on a BIST byte mask that was routed round its macro). Inputs that read
-# over half of the macro's 0.595 ns slow-corner limit get a buffer of their own
-# beside the macro, one for the pins of each net on each macro.
-set sram_slew_bound 0.30
+# On switching nets the repair reads the slews at the SRAM inputs of R9 within
+# 5% of sign-off, the spread of the two extractions. Inputs that read over
+# 0.54 ns, the macro's 0.595 ns slow-corner limit less the 10% that the slew
+# repair keeps, get a buffer of their own beside the macro, one for the pins of
+# each net on each macro.
+set sram_slew_bound 0.54
 
 proc sram_inputs_over {bound} {
     set groups {}
@@ -123,13 +187,16 @@ proc buffer_sram_inputs {groups} {
 # Nets whose pins were changed or moved are routed anew from the incremental guides,
 # and each round is timed again on extracted wires. Hold cells at the SRAM
 # inputs can break the macros' 0.38 ns slew limit, so slew is repaired once
-# more after them.
+# more after them. The rounds go on until the repair's own margins are met,
+# not only zero slack, to leave room for the reroute of a later supply ECO:
+# R16 stopped after one round at +0.032 ns.
+set repair_margin 0.05
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     buffer_sram_inputs [sram_inputs_over $sram_slew_bound]
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.05
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -setup -setup_margin $repair_margin
+    repair_timing -hold -hold_margin $repair_margin
     repair_design -slew_margin 10 -cap_margin 10
     detailed_placement
     global_route -end_incremental
@@ -144,7 +211,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set sram_count  [dict size [sram_inputs_over $sram_slew_bound]]
     puts [format "repair round %d: setup %.3f ns, hold %.3f ns, %d load and %d SRAM slew violations" \
         $round $setup_slack $hold_slack $cap_count $sram_count]
-    if {$setup_slack >= 0 && $hold_slack >= 0 && $cap_count == 0 && $sram_count == 0} {
+    if {$setup_slack >= $repair_margin && $hold_slack >= $repair_margin && $cap_count == 0 && $sram_count == 0} {
         break
     }
 }
