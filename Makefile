@@ -104,16 +104,27 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.v scripts/merge_gds.py
 	    || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	@tail -3 $(FLOW_DIR)/gds.log
 
-# Views for the chip: abstract, netlist, parasitics and the functional SDC
-# from the slow session, and a timing view from a session for each corner.
+# Views for the chip: abstract and netlist from the slow session, a timing view
+# and parasitics from a session for each corner, and the constraints of each
+# mode from a session of their own.
 HANDOFF_CORNERS = slow typ fast
-handoff_views   = $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_DIR)/handoff/msp_$(corner).lib)
+HANDOFF_MODES   = func shift mbist
+handoff_views   = $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_DIR)/handoff/msp_$(corner).lib) \
+                  $(foreach mode,$(HANDOFF_MODES),$(FLOW_DIR)/handoff/msp_$(mode).sdc)
 
 handoff: $(handoff_views) $(FLOW_DIR)/final.gds
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/handoff/msp.gds
+	cd $(FLOW_DIR)/handoff && sha256sum msp.gds msp.lef msp.v $(foreach corner,$(HANDOFF_CORNERS),msp_$(corner).lib msp_$(corner).spef) \
+	    $(foreach mode,$(HANDOFF_MODES),msp_$(mode).sdc) > SHA256SUMS
+	@cat $(FLOW_DIR)/handoff/SHA256SUMS
 
 $(FLOW_DIR)/handoff/msp_%.lib: $(FLOW_DIR)/final.v flow/handoff.tcl $(STAGE_DEPS)
 	@mkdir -p $(FLOW_DIR)/handoff
 	HANDOFF_CORNER=$* $(call run_layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_$*.log)
+
+$(FLOW_DIR)/handoff/msp_%.sdc: $(FLOW_DIR)/final.v flow/handoff_sdc.tcl $(STAGE_DEPS)
+	@mkdir -p $(FLOW_DIR)/handoff
+	HANDOFF_MODE=$* $(call run_layout,flow/handoff_sdc.tcl,$(FLOW_DIR)/handoff_sdc_$*.log)
 
 # Global route alone, to judge congestion and timing before detailed routing.
 groute: $(FLOW_DIR)/cts.odb

@@ -828,22 +828,27 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views that the chip takes from the routed layout
-into ``build/flow/handoff/``, beside the GDS of ``make gds``. They are listed
-in the following table.
+into ``build/flow/handoff/``, with a list of their SHA-256 checksums. They
+are listed in the following table.
 
 ==========================================  ==================================================
 File                                        Content
 ==========================================  ==================================================
+``msp.gds``                                 the merged layout
 ``msp.lef``                                 abstract, with every layer in use blocked over the die
 ``msp_slow.lib``, ``msp_typ.lib``,          timing view of the functional mode at the slow,
 ``msp_fast.lib``                            typical and fast corners
 ``msp.v``                                   final netlist, without fill cells
-``msp.spef``                                extracted parasitics at nominal capacitance
-``msp_func.sdc``                            functional-mode constraints as the block is timed
+``msp_slow.spef``, ``msp_typ.spef``,        extracted parasitics of each corner
+``msp_fast.spef``
+``msp_func.sdc``, ``msp_shift.sdc``,        constraints of each mode as the block is timed
+``msp_mbist.sdc``
+``SHA256SUMS``                              checksums of the files above
 ==========================================  ==================================================
 
 Each timing view is written in a session with only its own corner loaded,
 because with several corners loaded the fast view takes the slow corner's
-clock-to-output. The inputs are given ideal drivers for the views, so that
-the chip counts its own drivers once.
+clock-to-output. Each mode's constraints are written in a session of their
+own, so that the constraints of two modes never add up. The inputs are given
+ideal drivers for the views, so that the chip counts its own drivers once.
 

@@ -38,10 +38,9 @@ read_spef $flow_dir/$spef_file
 set_drive 0 [all_inputs]
 
 write_timing_model -library_name msp_$stage_corners -cell_name msp $handoff_dir/msp_$stage_corners.lib
+file copy -force $flow_dir/$spef_file $handoff_dir/msp_$stage_corners.spef
 
 if {$stage_corners eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/msp.lef
-    write_sdc -map_hpins $handoff_dir/msp_func.sdc
     file copy -force $flow_dir/final.v $handoff_dir/msp.v
-    file copy -force $flow_dir/final.spef $handoff_dir/msp.spef
 }
