@@ -341,43 +341,147 @@ def workload():
     return scenario
 
 
+# Frame positions of the three base segments of a station and of their mirror
+# images, as (base, mirrored). Each lane then alternates between the images.
+VIRUS_LAYOUT = ((0, False), (2, True), (0, True), (2, False), (1, False), (1, True))
+
+# Seeded base segments (station, base) in rank order, two to a group of units.
+# The order turns at each third of the run, so every group meets every seed
+# station.
+VIRUS_RANKS = (((1, 0), (2, 0), (3, 0), (1, 1), (2, 1), (3, 1)),
+               ((2, 0), (3, 0), (1, 0), (2, 1), (3, 1), (1, 1)),
+               ((3, 0), (1, 0), (2, 0), (3, 1), (1, 1), (2, 1)))
+
+# The station offsets and cluster masks keep every phi in one band of 128, and
+# the bend term adds at most 24, so the nearest base segment lies within 151 of
+# any prediction and inside the narrowest window.
+VIRUS_WIDTH  = 170
+VIRUS_CENTRE = 1024
+
+
+def gray(value):
+    return value ^ value >> 1
+
+
+def reordered_qualities(levels):
+    """Distinct new qualities in the same order, none equal to its own, with the most bits changed."""
+    levels = sorted(levels)
+    best = []
+    for number, level in enumerate(levels):
+        row = {}
+        for new in range(16):
+            if new == level:
+                continue
+            gain = bin(new ^ level).count("1")
+            if number == 0:
+                row[new] = (gain, None)
+                continue
+            options = [(best[-1][old][0], old) for old in best[-1] if old < new]
+            if options:
+                score, old = max(options)
+                row[new] = (score + gain, old)
+        best.append(row)
+    new = max(best[-1], key=lambda value: best[-1][value][0])
+    mapping = {}
+    for number in range(len(levels) - 1, -1, -1):
+        mapping[levels[number]] = new
+        new = best[number][new][1]
+    return mapping
+
+
+def mirror_tables(rng):
+    """Window and momentum tables in which mirrored addresses hold complementary words."""
+    windows = [0] * model.TABLE_WORDS
+    for station in range(4):
+        for low in range(32):
+            word = window_word([rng.randint(VIRUS_WIDTH, 1023 - VIRUS_WIDTH) for _ in range(3)],
+                               rng.randint(0, 1), rng.randint(0, 1))
+            windows[station << 6 | low] = word
+            windows[station << 6 | (63 - low)] = word ^ 0xFFFFFFFF
+    momentum = []
+    for _ in range(4):
+        words = [0] * model.TABLE_WORDS
+        for address in range(model.TABLE_WORDS // 2):
+            for half in range(2):
+                words[address] |= entry_word(rng.randint(0, 511), rng.randint(0, 1),
+                                             rng.randint(1, 14), rng.randint(0, 3)) << (16 * half)
+            words[model.TABLE_WORDS - 1 - address] = words[address] ^ 0xFFFFFFFF
+        momentum.append(words)
+    return windows, momentum
+
+
+def momentum_words(candidate):
+    phis = {candidate.seed.station: candidate.seed.phi}
+    phis.update({station: segment.phi for station, segment in candidate.matches.items()})
+    return {pattern: model.momentum_index(phis[second] - phis[first], phis[third] - phis[second]) >> 1
+            for pattern, (first, second, third) in enumerate(model.PATTERNS)
+            if pattern in candidate.patterns}
+
+
 def virus():
     scenario = Scenario("virus", 1002)
-    coefficients = {pair: (1, -2, 2, -1)[index % 4]
+    coefficients = {pair: (-1, -2, -3)[index % 3]
                     for index, pair in enumerate(sorted(lever_coefficients()))}
     scenario.configure(coefficients=coefficients, eta_win=0x7F7F)
 
     rng = scenario.rng
     for group in range(3):
-        windows = [window_word([rng.randint(1000, 1023) for _ in range(3)],
-                               rng.randint(0, 1), rng.randint(0, 1))
-                   for _ in range(model.TABLE_WORDS)]
-        momentum = [[entry_word(rng.randint(1, 511), rng.randint(0, 1), rng.randint(1, 15),
-                                rng.randint(0, 3))
-                     | entry_word(rng.randint(1, 511), rng.randint(0, 1), rng.randint(1, 15),
-                                  rng.randint(0, 3)) << 16
-                     for _ in range(model.TABLE_WORDS)] for _ in range(4)]
-        scenario.tables += table_writes(group_base(group), windows, momentum)
+        scenario.tables += table_writes(group_base(group), *mirror_tables(rng))
 
-    # Odd crossings carry the complement of every field of the even one before,
-    # and each pair moves only a few low bits, so nearly every bit toggles.
-    base = {(station, index): (rng.randint(0, 15), rng.randint(0, 127),
-                               rng.randint(-128, 127), rng.randint(1800, 2300))
-            for station in range(1, 5) for index in range(6)}
-    for number in range(256):
-        if number % 2 == 0:
-            pair = {key: (quality ^ rng.randint(0, 1), eta ^ rng.randint(0, 3),
-                          bend ^ rng.randint(0, 3), phi ^ rng.randint(0, 7))
-                    for key, (quality, eta, bend, phi) in base.items()}
-            fields = pair
-        else:
-            fields = {key: (15 - quality, 127 - eta, -bend - 1, 4095 - phi)
-                      for key, (quality, eta, bend, phi) in pair.items()}
-        scenario.add({station: [segment_word(*fields[station, index]) for index in range(6)]
-                      for station in range(1, 5)})
+    # Each base segment has a mirror image in its own frame, and the two units
+    # that they seed read mirrored addresses in consecutive cycles. Odd
+    # crossings carry the complement of the even one before, with the seed
+    # order kept. From one pair of crossings to the next only a Gray step of
+    # the bins and one bit of each station offset change, so nearly every bit
+    # toggles at every crossing while the seeds walk through every window
+    # address.
+    bases = [(station, base) for station in range(1, 5) for base in range(3)]
+    start = {key: rng.randrange(64) for key in bases}
+    mask = {key: rng.randrange(8) for key in bases}
+    low_bend = rng.getrandbits(5)
+    low_eta = rng.getrandbits(4)
+    offsets = [rng.randrange(128) for _ in range(4)]
+    steps = 128
+    rank_order = None
+    odd_quality = {}
+    for step in range(steps):
+        if rank_order != VIRUS_RANKS[3 * step // steps]:
+            rank_order = VIRUS_RANKS[3 * step // steps]
+            unseeded = [key for key in bases if key not in rank_order]
+            while True:
+                levels = sorted(rng.sample(range(16), 12), reverse=True)
+                quality = dict(zip(rank_order + tuple(unseeded), levels))
+                if all(odd_quality.get(key) != quality[key] for key in bases):
+                    break
+            renamed = reordered_qualities([quality[key] for key in bases if key[0] < 4])
+            renamed.update({quality[key]: 15 - quality[key] for key in bases if key[0] == 4})
+            odd_quality = {key: renamed[quality[key]] for key in bases}
+        if step:
+            for station in range(4):
+                offsets[station] ^= 1 << rng.randrange(7)
+
+        even = {}
+        odd = {}
+        for station in range(1, 5):
+            even[station] = []
+            odd[station] = []
+            for base, mirrored in VIRUS_LAYOUT:
+                key = (station, base)
+                bins = gray((start[key] + step + 32 * base) % 64)
+                bend = model.signed((bins >> 3) << 5 | low_bend, 8)
+                eta = (bins & 7) << 4 | low_eta
+                phi = VIRUS_CENTRE + (offsets[station - 1] ^ mask[key])
+                if mirrored:
+                    eta, bend, phi = 127 - eta, -bend - 1, 4095 - phi
+                even[station].append(segment_word(quality[key], eta, bend, phi))
+                odd[station].append(segment_word(odd_quality[key], 127 - eta, -bend - 1, 4095 - phi))
+        scenario.add(even)
+        scenario.add(odd)
 
     def check(scenario):
         previous = None
+        window_reads = [set() for _ in range(3)]
+        momentum_reads = [[set() for _ in range(4)] for _ in range(3)]
         for crossing in scenario.real():
             require(all(seed is not None for seed in crossing.seeds), "unit without seed")
             for candidate in crossing.candidates:
@@ -385,12 +489,22 @@ def virus():
                         % (candidate.unit, len(candidate.matches)))
                 require(candidate.patterns == [0, 1, 2, 3], "not every table read")
                 require(candidate.valid, "invalid candidate")
+                group = candidate.unit // model.UNITS_PER_GROUP
+                window_reads[group].add(model.window_address(candidate.seed))
+                for pattern, word in momentum_words(candidate).items():
+                    momentum_reads[group][pattern].add(word)
             segments = [crossing.stations[station][index] for station in range(1, 5)
                         for index in range(6)]
             if previous is not None:
                 for old, new in zip(previous, segments):
                     require(all(a != b for a, b in zip(old[2:], new[2:])), "field did not toggle")
             previous = segments
+        for group, addresses in enumerate(window_reads):
+            require(len(addresses) == 192, "group %d read %d window words of stations 1 to 3"
+                    % (group, len(addresses)))
+        counts = [len(words) for tables in momentum_reads for words in tables]
+        scenario.notes.append("window words read per group 192 of 192, momentum words per table %d to %d of 256"
+                              % (min(counts), max(counts)))
     scenario.checks.append(check)
     return scenario
 
