@@ -1,0 +1,93 @@
+# Vierzon-MSP sign-off settings shared by the frozen layout and the IR ECO
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps the flops for scan flops, stitches the 32 chains and moves the clock gates' test enables to scan_en"
+
+# ------------------------------------------------------------------------------
+#  Clock domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clk_rst.u_axi_rst_sync.stage_q", "u_clk_rst.u_core_rst_sync.stage_q", "u_tap.u_core_rst_sync.stage_q"]
+reason = "rst_n asserts asynchronously and is released through a two-stage synchronizer in each of clk, clk_axi and tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.req_q", "u_csr.ack_q", "u_csr.refused_q", "u_mbist.busy_q"]
+reason = "the four-phase MBIST start handshake and the busy flag cross between tck and clk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.done_q"]
+to     = ["u_tap.u_done_sync.stage_q"]
+reason = "MBIST done reaches the tck domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.done_q", "g_group[*].u_group.fail_q"]
+to     = ["u_tap.dr_q"]
+reason = "the fail map is held once MBIST is done, and Capture-DR loads it only while the synchronized done is set"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap.group_q"]
+to     = ["u_mbist.select_q"]
+reason = "the group select is held beside the start request, and the core samples it only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "trst_n clears the TAP asynchronously as IEEE 1149.1 defines, and is released while TMS holds the TAP in Test-Logic-Reset, so no TAP register changes at the release"
+
+# ------------------------------------------------------------------------------
+#  Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register and table word is 32 bits wide and word aligned, so the byte offset bits of the AXI addresses are not decoded"
+
+# ------------------------------------------------------------------------------
+#  Scan port budgets outside shift mode
+# ------------------------------------------------------------------------------
+
+# Outside shift mode the chain ends carry no data, and are timed at the core
+# period with the budgets of the flow.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 2.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 2.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
