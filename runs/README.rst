@@ -184,6 +184,96 @@ figures.
      - n/a
      - 0 (router and GDS)
      - 68.2%
+   * - R10
+     - 4c2a940 (pair registers packed)
+     - final, GDS
+     - -0.249
+     - -2.727
+     - 0.077
+     - not kept
+     - 0
+     - 69%
+   * - R10b
+     - R10's placement, reset tree with kept nets (trial)
+     - final, GDS
+     - 0.000
+     - 0.000
+     - 0.079
+     - 553
+     - 0
+     - 69%
+   * - R11
+     - d086079 (reset tree, every SRAM read register at its pin)
+     - final, GDS
+     - -0.008
+     - -0.027
+     - 0.074
+     - 1,267
+     - 0
+     - 69%
+   * - R12
+     - R11 with a synthesis late derate of 1.10 (not kept)
+     - final, GDS
+     - 0.000
+     - 0.000
+     - 0.093
+     - 5,990
+     - 0
+     - 69%
+   * - R13
+     - R12 with far-side SRAM read registers only (not kept)
+     - final, GDS
+     - -0.082
+     - -1.396
+     - 0.095
+     - 5,891
+     - 0
+     - 69%
+   * - R14
+     - far-side SRAM read registers only, below the macro's edge
+     - final, GDS
+     - -0.052
+     - -0.052
+     - 0.075
+     - 1,444
+     - 0
+     - 70%
+   * - R15
+     - a6270cf (far side counted from the macro's middle)
+     - final, GDS
+     - 0.000
+     - 0.000
+     - 0.084
+     - 1,370
+     - 0
+     - 69%
+   * - R16
+     - R15 with tied SRAM inputs on tie cells and the 0.54 ns bound, one round
+     - final, GDS
+     - 0.000
+     - 0.000
+     - 0.084
+     - 1,370
+     - 0
+     - 69%
+   * - R17
+     - a552b6a (tied SRAM inputs on tie cells, bound 0.54 ns, rounds to the 0.05 ns margin)
+     - final, GDS
+     - 0.000
+     - 0.000
+     - 0.084
+     - 1,370
+     - 0
+     - 69%
+   * - W3
+     - whole sign-off of R17 (make signoff at a552b6a)
+     - sign-off, all modes and corners, SIGNOFF PASS
+     - +0.109
+     - 0.000
+     - +0.082
+     - n/a
+     - 0 (router and GDS)
+     - 69.1%
 
 Records
 =======
@@ -196,3 +286,4 @@ The runs that decided something have a record each:
 - ``004_routing.rst``: scan chains, the clock tree and the routing runs (R1 to R5).
 - ``005_signoff.rst``: the whole sign-off W1 and the layouts R6 and R7 that answer it.
 - ``006_closure.rst``: the CI of the routed flow, the misses of R7, the layouts R8 and R9, and the whole sign-off W2.
+- ``007_exceptions.rst``: the comparison with the RTL without an exception, the layouts R10 to R17, the slews of the flow against the sign-off's, and the whole sign-off W3.

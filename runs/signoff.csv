@@ -1,16 +1,19 @@
 name,figure,value
 msp,bench_cycles_per_crossing,4
 msp,bench_latency_cycles,28
-msp,cell_area_um2,2.33437e+06
+msp,bench_traffic_end_ns,110229
+msp,bench_traffic_start_ns,97456
+msp,cell_area_um2,2.37529e+06
 msp,core_area_um2,4.50891e+06
+msp,core_aspect,1.60074
 msp,die_area_um2,4.60413e+06
 msp,excepted_endpoints,4244
 msp,exceptions,10
-msp,hold_slack_ns,0.069618
+msp,hold_slack_ns,0.081882
 msp,max_delays_ns,6.25
 msp,period_ns,6.25
-msp,power_mw,62.8881
-msp,setup_slack_ns,0.086947
-msp,synth_cells,121185
+msp,power_mw,179.836
+msp,setup_slack_ns,0.108609
+msp,synth_cells,121646
 msp,timed_endpoints,110194
-msp,wire_length_um,1.18883e+07
+msp,wire_length_um,1.23017e+07
