@@ -194,3 +194,65 @@ Cells, placed            149,490                     152,280
 Utilization              68.2%                       69.1%
 Global route overflow    869 tracks                  1,370 tracks
 =======================  ==========================  ========================
+
+Margins for the IR ECO
+======================
+
+The 20 worst endpoints of each mode were read from R17 with the sign-off's
+parasitics of W3 (``scripts/endpoint_margins.tcl`` in OpenSTA, one mode and
+corner a session; its worst figures equal W3's). The mbist constraints equal
+the functional ones, and so do its figures. The slack of the first, fifth and
+twentieth endpoint is given in the following table, in ns.
+
+=====================  ===========  ===========  ===========
+Mode, check, corner    1st          5th          20th
+=====================  ===========  ===========  ===========
+func, setup, slow      0.109        0.127        0.149
+func, hold, fast       0.093        0.100        0.107
+func, hold, slow       0.281        0.294        0.323
+shift, setup, slow     1.151        1.266        1.300
+shift, hold, fast      0.082        0.093        0.107
+mbist, setup, slow     0.109        0.127        0.149
+mbist, hold, fast      0.093        0.100        0.107
+=====================  ===========  ===========  ===========
+
+Eighteen of the twenty worst setup endpoints are the track units' pair
+registers (``pair_distance_q``, ``pair_below_q``), the window compare of
+cycle 12 + K; the other two are an MBIST fail flag of group 1 and a momentum
+address. The worst hold endpoints are SRAM inputs of groups 0 and 2 (A_ADDR,
+A_BM, A_BIST_*), the TAP's registers on tck, and in shift mode the AXI
+capture registers. None of the worst setup endpoints lies beside the middle
+SRAM row, where the ECO's metal is most likely.
+
+The global route of R17 leaves 1,370 tracks over the adjusted capacity,
+summed by region of the floorplan with ``scripts/overflow_regions.py`` in
+the following table. A mouth is the part of a channel within 40 um of the
+row's edge, and the pin edge is the macros' halo outside the channels.
+
+=======================================  ======  ======  =====
+Region                                   Cells   Tracks  Worst
+=======================================  ======  ======  =====
+middle row, channel mouths               251     311     4
+west zone                                172     284     5
+middle row, halo and pin edge            247     252     2
+band between north row and middle row    191     201     2
+east zone                                129     146     2
+middle row, channels                     88      96      2
+band between middle row and south row    56      59      2
+south row, halo and pin edge             10      12      2
+north row, halo and pin edge             8       9       2
+=======================================  ======  ======  =====
+
+The middle row and its band take 860 of the 1,370 tracks. Supply metal over
+the middle row therefore has to stay on TopMetal1 and TopMetal2 and reach
+the rails through via stacks placed where the lower layers have room.
+
+Not run or not checked
+======================
+
+- The new tests of the collision rules run on the RTL in the bench and on
+  the netlists in gatesim. An ERR_CNTn write with partial strobes against a
+  new error, and a LINK_ERR read at its update, are not swept.
+- The flow's timer still reads constant pins other than SRAM inputs with no
+  slew (up to 1.68 ns at sign-off against 2.507 ns).
+- No second placement seed was tried for R17.
