@@ -226,8 +226,10 @@ SRAM row, where the ECO's metal is most likely.
 
 The global route of R17 leaves 1,370 tracks over the adjusted capacity,
 summed by region of the floorplan with ``scripts/overflow_regions.py`` in
-the following table. A mouth is the part of a channel within 40 um of the
-row's edge, and the pin edge is the macros' halo outside the channels.
+the following table. A row's region reaches 80 um beyond its macros. A
+mouth is the part of a channel from 40 um inside the row's edge to 80 um
+outside it, and the halo and pin edge is the rest of the row's region
+outside the channels.
 
 =======================================  ======  ======  =====
 Region                                   Cells   Tracks  Worst
