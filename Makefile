@@ -271,6 +271,44 @@ ir-map:
 	    --title "$(IR_MAP_TITLE)" --out-dir doc/images --prefix ir $(if $(IR_MAP_SCALE),--scale-mv $(IR_MAP_SCALE))
 
 # ------------------------------------------------------------------------------
+#  IR ECO
+# ------------------------------------------------------------------------------
+
+# Supply straps added to the frozen routed layout where the power virus drops
+# most. The hot spots come from the sign-off's drop on the frozen layout at the
+# virus's activity, which only its gate-level run of the virus gives. That run
+# is kept whatever its verdict, since a frozen layout over the limit is the
+# reason for the ECO; it must leave the pin voltages of both rails.
+IR_ECO_DIR    ?= build/ir_eco
+IR_ECO_BEFORE ?= build/ir_eco_before
+
+.PHONY: ir-eco ir-eco-before ir-eco-gds
+
+ir-eco-before: $(IR_ECO_BEFORE)/ir/VDD.voltage.csv $(IR_ECO_BEFORE)/ir/VSS.voltage.csv
+
+$(IR_ECO_BEFORE)/ir/VDD.voltage.csv $(IR_ECO_BEFORE)/ir/VSS.voltage.csv &: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds signoff/msp_eco.toml
+	-signoff run signoff/msp_eco.toml --only power,ir -D flow=$(FLOW_DIR) -D eco=$(FLOW_DIR) --out $(IR_ECO_BEFORE)
+	@test -s $(IR_ECO_BEFORE)/ir/VDD.voltage.csv -a -s $(IR_ECO_BEFORE)/ir/VSS.voltage.csv \
+	    || { echo "$(IR_ECO_BEFORE): the drop of the frozen layout was not solved"; exit 1; }
+
+ir-eco: $(IR_ECO_DIR)/final.v
+
+$(IR_ECO_DIR)/final.v: $(FLOW_DIR)/final.v $(IR_ECO_BEFORE)/ir/VDD.voltage.csv $(IR_ECO_BEFORE)/ir/VSS.voltage.csv \
+                       flow/ir_eco.tcl flow/extract.tcl flow/layers.tcl $(STAGE_DEPS)
+	@mkdir -p $(IR_ECO_DIR)
+	ECO_DIR=$(IR_ECO_DIR) IR_ECO_VOLTAGES=$(IR_ECO_BEFORE)/ir $(call run_layout,flow/ir_eco.tcl,$(IR_ECO_DIR)/ir_eco.log)
+
+$(IR_ECO_DIR)/final.odb $(IR_ECO_DIR)/final.def $(IR_ECO_DIR)/reports/final_summary.rpt: $(IR_ECO_DIR)/final.v
+	@test -f $@ || { echo "$@ missing: the IR ECO stage did not write it"; exit 1; }
+
+ir-eco-gds: $(IR_ECO_DIR)/final.gds
+
+$(IR_ECO_DIR)/final.gds: $(IR_ECO_DIR)/final.v scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(IR_ECO_DIR)/final.def --out $@ > $(IR_ECO_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(IR_ECO_DIR)/gds.log; exit 1; }
+	@tail -3 $(IR_ECO_DIR)/gds.log
+
+# ------------------------------------------------------------------------------
 #  Slews of the flow against the sign-off's
 # ------------------------------------------------------------------------------
 
