@@ -258,3 +258,35 @@ Not run or not checked
 - The flow's timer still reads constant pins other than SRAM inputs with no
   slew (up to 1.68 ns at sign-off against 2.507 ns).
 - No second placement seed was tried for R17.
+
+Sign-off at the head, W4 and W4b
+================================
+
+After W3 the virus stimulus was made stronger, the hand-off views were
+extended and the shared settings moved to ``signoff/msp_common.toml``; the
+layout did not change. ``make signoff`` at 4b78eb1 (W4) passed the own checks
+and 16 sign-off checks (lock, design, size, placement, bench, structure,
+grid, antenna, coverage, equiv, crossings, macros, parasitics, electrical,
+slack, corners, mutants and gatesim, the new virus among gatesim's runs),
+and was then stopped by the machine running out of memory while its DRC
+ran beside the DRC of an IR ECO check. W4b ran the checks that W4 had not
+reported, DRC apart, with ``--only``; its result is given below. The DRC of
+R17 passed in W3 on the same GDS.
+
+::
+
+  PASS  power        4 of 4 items passed, 724 s
+  PASS  clocks       30 of 30 items passed, 946 s
+  PASS  ir           2 of 2 items passed, 1199 s
+  PASS  routing      6 of 6 items passed, 1300 s
+  PASS  lvs          10 of 10 items passed, 1409 s
+  PASS  rtl          7 of 7 items passed, 1517 s
+  ERROR goals        0 of 4 items passed, 0 s
+        error die_area_um2: this run measured no figure die_area_um2; ...
+
+exceptions, constrained, sdc and faults passed as well. The goals could not be
+judged in W4b, whose ``--only`` left out the checks that measure their
+figures (bench and placement); those passed in W4, and the goals passed in
+W3 on the same layout. So no whole run at the head has yet given SIGNOFF
+PASS: the head's SIGNOFF PASS rests on W3 for DRC and the goals, and on W4
+and W4b for the rest.

@@ -274,6 +274,24 @@ figures.
      - n/a
      - 0 (router and GDS)
      - 69.1%
+   * - W4
+     - make signoff at 4b78eb1 on R17 (stopped by lack of memory in its DRC)
+     - own checks and 16 sign-off checks passed
+     - +0.109
+     - 0.000
+     - +0.082
+     - n/a
+     - 0 (router)
+     - 69.1%
+   * - W4b
+     - --only of the checks that W4 had not reported, DRC apart, at 4b78eb1
+     - 15 checks, see record 007
+     - met
+     - 0.000
+     - met
+     - n/a
+     - 0 (router)
+     - 69.1%
 
 Records
 =======
@@ -286,4 +304,4 @@ The runs that decided something have a record each:
 - ``004_routing.rst``: scan chains, the clock tree and the routing runs (R1 to R5).
 - ``005_signoff.rst``: the whole sign-off W1 and the layouts R6 and R7 that answer it.
 - ``006_closure.rst``: the CI of the routed flow, the misses of R7, the layouts R8 and R9, and the whole sign-off W2.
-- ``007_exceptions.rst``: the comparison with the RTL without an exception, the layouts R10 to R17, the slews of the flow against the sign-off's, and the whole sign-off W3.
+- ``007_exceptions.rst``: the comparison with the RTL without an exception, the layouts R10 to R17, the slews of the flow against the sign-off's, the whole sign-off W3, and the sign-off at the head (W4, W4b).
