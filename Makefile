@@ -104,27 +104,32 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.v scripts/merge_gds.py
 	    || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	@tail -3 $(FLOW_DIR)/gds.log
 
-# Views for the chip: abstract and netlist from the slow session, a timing view
-# and parasitics from a session for each corner, and the constraints of each
-# mode from a session of their own.
+# Views for the chip, for the frozen layout and for its IR ECO: abstract and
+# netlist from the slow session, a timing view and parasitics from a session
+# for each corner, the constraints of each mode from a session of their own,
+# the GDS, and the checksums of them all.
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES   = func shift mbist
-handoff_views   = $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_DIR)/handoff/msp_$(corner).lib) \
-                  $(foreach mode,$(HANDOFF_MODES),$(FLOW_DIR)/handoff/msp_$(mode).sdc)
+handoff_files   = msp.gds msp.lef msp.v $(foreach corner,$(HANDOFF_CORNERS),msp_$(corner).lib msp_$(corner).spef) \
+                  $(foreach mode,$(HANDOFF_MODES),msp_$(mode).sdc)
 
-handoff: $(handoff_views) $(FLOW_DIR)/final.gds
-	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/handoff/msp.gds
-	cd $(FLOW_DIR)/handoff && sha256sum msp.gds msp.lef msp.v $(foreach corner,$(HANDOFF_CORNERS),msp_$(corner).lib msp_$(corner).spef) \
-	    $(foreach mode,$(HANDOFF_MODES),msp_$(mode).sdc) > SHA256SUMS
-	@cat $(FLOW_DIR)/handoff/SHA256SUMS
+# $(1): layout folder, which holds final.odb, final.v, final.gds and the
+# parasitics of each corner
+define handoff_rules
+$(1)/handoff/SHA256SUMS: $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/msp_$(corner).lib) \
+                         $(foreach mode,$(HANDOFF_MODES),$(1)/handoff/msp_$(mode).sdc) $(1)/final.gds
+	cp $(1)/final.gds $(1)/handoff/msp.gds
+	cd $(1)/handoff && sha256sum $(handoff_files) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@cat $(1)/handoff/SHA256SUMS
 
-$(FLOW_DIR)/handoff/msp_%.lib: $(FLOW_DIR)/final.v flow/handoff.tcl $(STAGE_DEPS)
-	@mkdir -p $(FLOW_DIR)/handoff
-	HANDOFF_CORNER=$* $(call run_layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_$*.log)
+$(1)/handoff/msp_%.lib: $(1)/final.v flow/handoff.tcl $(STAGE_DEPS)
+	@mkdir -p $(1)/handoff
+	FLOW_DIR=$(1) HANDOFF_CORNER=$$* $$(call run_layout,flow/handoff.tcl,$(1)/handoff_$$*.log)
 
-$(FLOW_DIR)/handoff/msp_%.sdc: $(FLOW_DIR)/final.v flow/handoff_sdc.tcl $(STAGE_DEPS)
-	@mkdir -p $(FLOW_DIR)/handoff
-	HANDOFF_MODE=$* $(call run_layout,flow/handoff_sdc.tcl,$(FLOW_DIR)/handoff_sdc_$*.log)
+$(1)/handoff/msp_%.sdc: $(1)/final.v flow/handoff_sdc.tcl $(STAGE_DEPS)
+	@mkdir -p $(1)/handoff
+	FLOW_DIR=$(1) HANDOFF_MODE=$$* $$(call run_layout,flow/handoff_sdc.tcl,$(1)/handoff_sdc_$$*.log)
+endef
 
 # Global route alone, to judge congestion and timing before detailed routing.
 groute: $(FLOW_DIR)/cts.odb
@@ -308,6 +313,32 @@ $(IR_ECO_DIR)/final.gds: $(IR_ECO_DIR)/final.v scripts/merge_gds.py
 	    || { tail -20 $(IR_ECO_DIR)/gds.log; exit 1; }
 	@tail -3 $(IR_ECO_DIR)/gds.log
 
+# Before and after maps of each rail at the virus's activity, on one colour
+# scale: before from the drop that the ECO started from, after from the last
+# whole sign-off of the ECO.
+IR_ECO_SIGNOFF ?= build/signoff/msp_eco
+IR_ECO_SCALE   ?= 14
+
+.PHONY: ir-eco-maps
+ir-eco-maps:
+	python3 scripts/ir_map.py --voltages $(IR_ECO_BEFORE)/ir --def $(FLOW_DIR)/final.def \
+	    --title "Frozen layout before the IR ECO, power virus activity" --out-dir doc/images --prefix ir_virus_before \
+	    --scale-mv $(IR_ECO_SCALE)
+	python3 scripts/ir_map.py --voltages $(IR_ECO_SIGNOFF)/ir --def $(IR_ECO_DIR)/final.def \
+	    --title "$(IR_MAP_TITLE)" --out-dir doc/images --prefix ir_virus_after --scale-mv $(IR_ECO_SCALE)
+
+# ------------------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------------------
+
+$(eval $(call handoff_rules,$(FLOW_DIR)))
+$(eval $(call handoff_rules,$(IR_ECO_DIR)))
+
+.PHONY: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco
+handoff-frozen: $(FLOW_DIR)/handoff/SHA256SUMS
+handoff-eco: $(IR_ECO_DIR)/handoff/SHA256SUMS
+
 # ------------------------------------------------------------------------------
 #  Slews of the flow against the sign-off's
 # ------------------------------------------------------------------------------
@@ -329,15 +360,22 @@ slew-compare: $(FLOW_DIR)/final.v
 #  Whole sign-off
 # ------------------------------------------------------------------------------
 
-# Every result from a clean checkout to GDS and the hand-off views, the own
-# checks, and one whole sign-off run, whose figures are recorded in
-# runs/signoff.csv. It runs outside CI, as the sign-off takes about three
-# hours.
+# Every result from a clean checkout: the frozen design to GDS, the IR ECO on
+# it, the hand-off views of both, the own checks, and a whole sign-off run of
+# each configuration, one after the other. It runs outside CI, as the two
+# sign-off runs take about three hours. By default the runs record their
+# figures in runs/signoff.csv; a release gives SIGNOFF_FLAGS=--release, which
+# judges them against the recorded ones instead.
+SIGNOFF_FLAGS ?= --record
+
 signoff:
 	$(MAKE) final gds handoff picture check reset-x equiv equiv-final scan-shift scan-shift-broken clock-skew
 	python3 scripts/check_pending.py $(FLOW_DIR)/reports/final_summary.rpt signoff/pending
-	signoff run signoff/msp.toml --record
+	python3 scripts/check_pending.py $(IR_ECO_DIR)/reports/final_summary.rpt signoff/pending
+	signoff run signoff/msp.toml $(SIGNOFF_FLAGS) --out build/signoff/msp
+	signoff run signoff/msp_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/msp_eco
 	$(MAKE) ir-map
+	$(MAKE) ir-eco-maps
 
 # ------------------------------------------------------------------------------
 #  Continuous integration
@@ -346,7 +384,9 @@ signoff:
 # The sign-off of the sources runs beside the flow, which goes at full size
 # through detailed routing and the repair round. The routed layout then gets
 # its own checks, the pending check of routed slack and violations, and the
-# constraints are judged on the placed DEF.
+# constraints are judged on the placed DEF. The IR ECO then runs on the routed
+# layout, from the drop at the virus's activity, and its routed slack and
+# router markers get the same pending check.
 ci:
 	python3 -m model.test_model
 	python3 tests/gen_cases.py --check
@@ -359,6 +399,8 @@ ci-layout:
 	$(MAKE) final reports check reset-x equiv equiv-final scan-shift scan-shift-broken clock-skew
 	python3 scripts/check_pending.py $(FLOW_DIR)/reports/final_summary.rpt signoff/pending
 	signoff run signoff/msp.toml --early $(FLOW_DIR)/detail.def --out build/signoff/early
+	$(MAKE) ir-eco
+	python3 scripts/check_pending.py $(IR_ECO_DIR)/reports/final_summary.rpt signoff/pending
 
 clean:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(IR_ECO_DIR) $(IR_ECO_BEFORE)

@@ -369,6 +369,8 @@ if not problems:
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # No time stamps, so that a rebuild gives the same bytes and checksums.
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
 
