@@ -114,12 +114,13 @@ handoff_files   = msp.gds msp.lef msp.v $(foreach corner,$(HANDOFF_CORNERS),msp_
                   $(foreach mode,$(HANDOFF_MODES),msp_$(mode).sdc)
 
 # $(1): layout folder, which holds final.odb, final.v, final.gds and the
-# parasitics of each corner
+# parasitics of each corner; $(2): further files of the folder's handoff/
 define handoff_rules
 $(1)/handoff/SHA256SUMS: $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/msp_$(corner).lib) \
-                         $(foreach mode,$(HANDOFF_MODES),$(1)/handoff/msp_$(mode).sdc) $(1)/final.gds
+                         $(foreach mode,$(HANDOFF_MODES),$(1)/handoff/msp_$(mode).sdc) $(1)/final.gds \
+                         $(addprefix $(1)/handoff/,$(2))
 	cp $(1)/final.gds $(1)/handoff/msp.gds
-	cd $(1)/handoff && sha256sum $(handoff_files) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	cd $(1)/handoff && sha256sum $(handoff_files) $(2) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	@cat $(1)/handoff/SHA256SUMS
 
 $(1)/handoff/msp_%.lib: $(1)/final.v flow/handoff.tcl $(STAGE_DEPS)
@@ -331,8 +332,15 @@ ir-eco-maps:
 #  Hand-off views
 # ------------------------------------------------------------------------------
 
-$(eval $(call handoff_rules,$(FLOW_DIR)))
+# The power virus's activity, as the netlist run of the frozen layout's
+# before-run counted it, goes with the frozen views: the chip's own drop
+# analysis can take it as the block's worst case.
+$(eval $(call handoff_rules,$(FLOW_DIR),msp_virus_activity.tcl))
 $(eval $(call handoff_rules,$(IR_ECO_DIR)))
+
+$(FLOW_DIR)/handoff/msp_virus_activity.tcl: $(IR_ECO_BEFORE)/ir/VDD.voltage.csv
+	@mkdir -p $(FLOW_DIR)/handoff
+	cp $(IR_ECO_BEFORE)/activity/activity.tcl $@
 
 .PHONY: handoff-frozen handoff-eco
 handoff: handoff-frozen handoff-eco
