@@ -317,13 +317,14 @@ $(IR_ECO_DIR)/final.gds: $(IR_ECO_DIR)/final.v scripts/merge_gds.py
 # Before and after maps of each rail at the virus's activity, on one colour
 # scale: before from the drop that the ECO started from, after from the last
 # whole sign-off of the ECO.
-IR_ECO_SIGNOFF ?= build/signoff/msp_eco
-IR_ECO_SCALE   ?= 14
+IR_ECO_SIGNOFF      ?= build/signoff/msp_eco
+IR_ECO_SCALE        ?= 14
+IR_ECO_BEFORE_TITLE ?= Before-run of the IR ECO on the frozen layout, power virus activity
 
 .PHONY: ir-eco-maps
 ir-eco-maps:
 	python3 scripts/ir_map.py --voltages $(IR_ECO_BEFORE)/ir --def $(FLOW_DIR)/final.def \
-	    --title "Frozen layout before the IR ECO, power virus activity" --out-dir doc/images --prefix ir_virus_before \
+	    --title "$(IR_ECO_BEFORE_TITLE)" --out-dir doc/images --prefix ir_virus_before \
 	    --scale-mv $(IR_ECO_SCALE)
 	python3 scripts/ir_map.py --voltages $(IR_ECO_SIGNOFF)/ir --def $(IR_ECO_DIR)/final.def \
 	    --title "$(IR_MAP_TITLE)" --out-dir doc/images --prefix ir_virus_after --scale-mv $(IR_ECO_SCALE)
