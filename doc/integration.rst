@@ -15,11 +15,13 @@ straps and its ten supply taps. The abstract blocks every layer that the
 block uses over the whole die, so the chip routes nothing over the block and
 meets its supply at the taps alone.
 
-The figures in these notes come from three runs. R17 is the routed layout
+The figures in these notes come from four runs. R17 is the routed layout
 that the flow at commit a552b6a builds. W3 is the whole sign-off of R17 at
-that commit, with the activity of the sustained workload. The ECO's
-before-run is the IR ECO's own sign-off configuration applied to R17 itself,
-power and IR checks only, with the power virus's activity.
+that commit, with the activity of the sustained workload. E0, the ECO's
+before-run, is the IR ECO's own sign-off configuration applied to R17
+itself, power and IR checks only, with the power virus's activity. W5 is the
+whole sign-off of the IR ECO's layout E1 (``make ir-eco`` on R17) with the
+same configuration.
 
 The outline is given in the following table.
 
@@ -193,34 +195,39 @@ Five VDD and five VSS taps sit on TopMetal2, at x = W/10, 3W/10, 5W/10,
 TopMetal2 strap of its net at the north or south edge. The chip must connect
 every tap. The taps are given in the following table, west to east along
 each edge, with the current that enters the block at each. The workload
-column is from W3 and the virus column from the ECO's before-run, both at
-the typical corner and averaged over the run's traffic window.
+column is from W3, and the virus columns from E0 (the frozen layout) and W5
+(the ECO), all at the typical corner and averaged over the run's traffic
+window.
 
-=====  =====  ==========  ==========  ================  ==============
-Net    Edge   x (um)      y (um)      Workload (mA)     Virus (mA)
-=====  =====  ==========  ==========  ================  ==============
-VDD    north  270.670     1,655.500   29.16             42.25
-VSS    north  812.015     1,675.500   38.52             54.77
-VDD    north  1,353.360   1,655.500   32.96             46.85
-VSS    north  1,894.705   1,675.500   38.67             55.25
-VDD    north  2,436.050   1,655.500   28.31             41.29
-VSS    south  270.670     35.340      23.59             38.83
-VDD    south  812.015     15.340      30.53             51.32
-VSS    south  1,353.360   35.340      26.83             44.68
-VDD    south  1,894.705   15.340      28.91             49.78
-VSS    south  2,436.050   35.340      22.26             37.95
-=====  =====  ==========  ==========  ================  ==============
+=====  =====  ==========  ==========  =============  ===========  ===========
+Net    Edge   x (um)      y (um)      Workload (mA)  Virus,       Virus,
+                                                     frozen (mA)  ECO (mA)
+=====  =====  ==========  ==========  =============  ===========  ===========
+VDD    north  270.670     1,655.500   29.16          42.25        44.60
+VSS    north  812.015     1,675.500   38.52          54.77        48.56
+VDD    north  1,353.360   1,655.500   32.96          46.85        52.30
+VSS    north  1,894.705   1,675.500   38.67          55.25        49.57
+VDD    north  2,436.050   1,655.500   28.31          41.29        44.08
+VSS    south  270.670     35.340      23.59          38.83        42.95
+VDD    south  812.015     15.340      30.53          51.32        46.48
+VSS    south  1,353.360   35.340      26.83          44.68        50.10
+VDD    south  1,894.705   15.340      28.91          49.78        44.27
+VSS    south  2,436.050   35.340      22.26          37.95        40.56
+=====  =====  ==========  ==========  =============  ===========  ===========
 
 The five taps of a rail carry 149.9 mA at the workload (179.84 mW of
-instance power in W3's IR solve) and 231.5 mA at the virus (277.78 mW in the
-ECO's before-run). These are averages and give no peak current.
+instance power in W3's IR solve), 231.5 mA at the virus on the frozen layout
+(277.78 mW in E0) and 231.7 mA on the ECO (278.09 mW in W5, with the ECO's
+120 buffers). The ECO's wider TopMetal2 straps spread the current more
+evenly: the largest tap carries 22.6% of its rail against 23.9% before.
+These are averages and give no peak current.
 
 The sign-off's static solve makes each tap's box an ideal source at the
 supply voltage and writes the current of every grid segment. The current of
 a tap is the sum over the segments that leave its box, and
 ``scripts/tap_currents.py`` computes it from the solve's output folder
-(``build/signoff/msp/ir`` for W3, ``build/ir_eco_before/ir`` for the ECO's
-before-run). The script fails unless the five taps of a rail add up, within
+(``build/signoff/msp/ir`` for W3, ``build/ir_eco_before/ir`` for E0 and
+``build/signoff/msp_eco/ir`` for the ECO's sign-off). The script fails unless the five taps of a rail add up, within
 1%, to the instance power over 1.2 V. The sign-off places the middle taps of
 each edge at x = 812.01 and 1,894.70 um, 5 nm west of the pins.
 
@@ -239,13 +246,17 @@ Run and activity       Rail   Worst drop        Limit       Left for the chip
 =====================  =====  ================  ==========  ===================
 W3, workload           VDD    8.19 mV (0.68%)   24 mV       15.81 mV
 W3, workload           VSS    9.21 mV (0.77%)   24 mV       14.79 mV
-Before-run, virus      VDD    13.06 mV (1.09%)  19.2 mV     6.14 mV
-Before-run, virus      VSS    13.49 mV (1.12%)  19.2 mV     5.71 mV
+E0, frozen, virus      VDD    13.06 mV (1.09%)  19.2 mV     6.14 mV
+E0, frozen, virus      VSS    13.49 mV (1.12%)  19.2 mV     5.71 mV
+W5, ECO, virus         VDD    8.12 mV (0.68%)   19.2 mV     11.08 mV
+W5, ECO, virus         VSS    8.28 mV (0.69%)   19.2 mV     10.92 mV
 =====================  =====  ================  ==========  ===================
 
-The before-run figures are those of R17 without the ECO. The drop after the
-IR ECO, and with it the ECO's share of the virus budget, comes with the ECO's
-sign-off.
+With the ECO the block takes at most 8.28 mV of the 19.2 mV that the virus
+may drop at 1.25 times its power, and leaves the chip's grid 10.92 mV up to
+the taps; the frozen layout leaves 5.71 mV. At the workload the frozen
+layout leaves 14.79 mV of 24 mV; the ECO, whose metal lies in parallel with the frozen grid and so lowers the drop for any load,
+was not solved at the workload.
 
 Timing views
 ============
@@ -316,29 +327,39 @@ Databases and hand-off
 Frozen layout and ECO
 ---------------------
 
-The frozen database is the flow's final layout in ``build/flow``, which
-``make final`` rebuilds from synthesis and ``make gds`` merges into
-``final.gds``. ``make signoff`` rebuilds the layout, the GDS and the
-hand-off views, then runs the project's own checks and the whole sign-off.
-The IR ECO is a script on the frozen routed database that writes its layout
-to ``build/ir_eco``, and it is signed off with its own configuration. It
-keeps the logic, placement, clock tree, pins, pin order and outline of the
-frozen layout, so the pin placement and taps of these notes hold for both
-databases. The ECO's database, its make target and its views come with the
-ECO's sign-off.
+The frozen database is the flow's final layout in ``build/flow`` (R17),
+which ``make final`` rebuilds from synthesis and ``make gds`` merges into
+``final.gds``. The IR ECO (``make ir-eco``) is a script on that routed
+database: it reads the frozen ``final.odb`` and the pin voltages of E0
+(``make ir-eco-before``), adds supply straps and vias, reroutes the signal
+nets that the new metal meets, repairs timing with new buffers, and writes
+``build/ir_eco/final.*``; ``make ir-eco-gds`` merges its GDS. It keeps the
+logic, placement, clock tree, pins, pin order and outline of the frozen
+layout, which ``signoff/msp_eco.toml`` checks, so the pins and taps of these
+notes hold for both databases. Each is signed off with its own
+configuration: the frozen layout with ``signoff/msp.toml`` at the workload's
+activity, the ECO with ``signoff/msp_eco.toml`` at the virus's.
+``make signoff`` rebuilds both from a clean checkout, with both hand-offs,
+and runs both sign-offs. The ECO is the database to integrate: it meets the
+same timing and the lower drop.
 
 Hand-off files
 --------------
 
 ``make handoff`` writes the views of the frozen layout into
-``build/flow/handoff/``, and ``make handoff FLOW_DIR=build/ir_eco`` those of
-the ECO into ``build/ir_eco/handoff/``. They are the merged layout
+``build/flow/handoff/`` and those of the ECO into
+``build/ir_eco/handoff/``. Each folder holds the merged layout
 (``msp.gds``), the abstract (``msp.lef``), the netlist without fill cells
 (``msp.v``), a Liberty view and parasitics for each corner
 (``msp_slow.lib``, ``msp_slow.spef`` and the same for ``typ`` and
 ``fast``), the constraints of each mode and the checksum list
 ``SHA256SUMS``, as the specification describes them (Vierzon-MSP muon sector
-processor core, section Hand-off views).
+processor core, section Hand-off views). The frozen folder also holds
+``msp_virus_activity.tcl``, the switching activity of every net and pin in
+the virus's traffic window as E0's netlist run counted it, for the chip's
+own drop analysis; on the ECO's netlist it leaves only the 120 added buffers
+without activity. The abstract is the same for both, since it blocks every
+layer over the whole die.
 
 Checksums
 ---------

@@ -827,8 +827,9 @@ the runs that followed are recorded under run R10.
 Hand-off views
 ==============
 
-``make handoff`` writes the views that the chip takes from the routed layout
-into ``build/flow/handoff/``, with a list of their SHA-256 checksums. They
+``make handoff`` writes the views that the chip takes from the frozen routed
+layout into ``build/flow/handoff/``, and those of its IR ECO into
+``build/ir_eco/handoff/``, each with a list of their SHA-256 checksums. They
 are listed in the following table.
 
 ==========================================  ==================================================
@@ -843,6 +844,9 @@ File                                        Content
 ``msp_fast.spef``
 ``msp_func.sdc``, ``msp_shift.sdc``,        constraints of each mode as the block is timed
 ``msp_mbist.sdc``
+``msp_virus_activity.tcl``                  the power virus's activity of every net and pin,
+                                            from the netlist run of the frozen layout (frozen
+                                            folder only)
 ``SHA256SUMS``                              checksums of the files above
 ==========================================  ==================================================
 

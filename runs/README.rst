@@ -292,6 +292,42 @@ figures.
      - n/a
      - 0 (router)
      - 69.1%
+   * - V1
+     - d086079 layout R11, virus cases of f25fd0d and its parent
+     - power only, each bench run as the workload (record 008)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - E0
+     - R17, configuration of 1976cd2 (make ir-eco-before)
+     - power and ir of the ECO's configuration on the frozen layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 69.1%
+   * - E1
+     - R17 and flow/ir_eco.tcl of 1976cd2 (make ir-eco, same DEF at cd7935b)
+     - IR ECO, routed, GDS
+     - +0.058
+     - 0.000
+     - +0.085
+     - n/a
+     - 0 (router)
+     - 69.2%
+   * - W5
+     - whole sign-off of E1 with signoff/msp_eco.toml (d371958)
+     - sign-off, all modes and corners, SIGNOFF PASS
+     - +0.117
+     - 0.000
+     - +0.080
+     - n/a
+     - 0 (router and GDS)
+     - 69.2%
 
 Records
 =======
@@ -305,3 +341,4 @@ The runs that decided something have a record each:
 - ``005_signoff.rst``: the whole sign-off W1 and the layouts R6 and R7 that answer it.
 - ``006_closure.rst``: the CI of the routed flow, the misses of R7, the layouts R8 and R9, and the whole sign-off W2.
 - ``007_exceptions.rst``: the comparison with the RTL without an exception, the layouts R10 to R17, the slews of the flow against the sign-off's, the whole sign-off W3, and the sign-off at the head (W4, W4b).
+- ``008_ir_eco.rst``: the power virus (V1), the drop before the IR ECO (E0), the ECO (E1), and its whole sign-off W5.
