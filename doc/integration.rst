@@ -365,6 +365,43 @@ Checksums
 ---------
 
 ``make handoff`` lists the SHA-256 checksum of every view in
-``build/flow/handoff/SHA256SUMS``. The release record gives the list that
-the release run writes, and those checksums identify the delivered views. No
-release has been run yet, so no checksum is given here.
+``SHA256SUMS`` of each folder. Release 1.0 is commit 05b4d20, and its
+release run (REL, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout) wrote the lists below; these checksums identify the delivered
+views. The merged GDS carries no time stamps, so merging the same DEF again
+gives the same bytes, as the ECO's GDS did when merged twice.
+
+Frozen layout, ``build/flow/handoff/SHA256SUMS``:
+
+::
+
+  477b5a49e9653c9fd7d14cf0f5448cd25c54e0280d4333ea21bf1d3b4f9e2ad2  msp.gds
+  be349e5d302a7fbc896cbf02f8ae49256033bb925d6f06f819cab80b5088c345  msp.lef
+  4a2b7320fd19ce6ddb85d63fe0bda5d7d9e1b5ec654513b8aaa39f94c87bb804  msp.v
+  08e965d46c9d58d6d0cc082c5dbf76f94beac7ed09277296b7dfc36ad77ea7d6  msp_slow.lib
+  a43007a83c98f01f4027b175f4142c0472de49f8cf9ed518d1dbdd38e3214c96  msp_slow.spef
+  72fa67a804a4ea4010d23de79de46cc8db44f672eddfea7e7d4a7b81051f68ac  msp_typ.lib
+  b4222ec79bd7c3988a14f8775dd852fa71cab3645cf28100c3c22523363d1b01  msp_typ.spef
+  3f8e0165856d71160bc594c9da9292b8eebaad1f047caef8f11711a59bb2c7ac  msp_fast.lib
+  c69db61e4eb95e36172ddb3f4b1bc73f708f96fa0577d1647f9f456aab98c0a5  msp_fast.spef
+  91f77f9544f416fdca8ede75a96604d3282504876259421c6ffa1f6581713225  msp_func.sdc
+  19b505efe15e4c16ccbb951bc86f432b1e0028489abe164dddd7e5f756bddeb1  msp_shift.sdc
+  91f77f9544f416fdca8ede75a96604d3282504876259421c6ffa1f6581713225  msp_mbist.sdc
+  6df675794d985584c5afef13d97e90da37b2af4df34b7e4a4332b8f626167603  msp_virus_activity.tcl
+
+IR ECO, ``build/ir_eco/handoff/SHA256SUMS``:
+
+::
+
+  c8a5bd5b0aa881ed9df14f875dd5c5a2a4bf4cb7b7574d5e56f02b304694a186  msp.gds
+  be349e5d302a7fbc896cbf02f8ae49256033bb925d6f06f819cab80b5088c345  msp.lef
+  f12c465ba99d6feb820c0370ec6808edd7c9e5393aaa5d64870c815ba7efd5f6  msp.v
+  47579178033f5eefdf9798591953658a95a59c7010577c58589c8e13f43ae111  msp_slow.lib
+  395ce1b5151236c90e994c3ec46eff25a471a175def1f6acfabb8dab67f8e38a  msp_slow.spef
+  b38fb3b2a6e535ed82a292f3c30a79b231c56ce130ebaf6c3f84052b461c2895  msp_typ.lib
+  144b279fb261b4d8889c53eb747c98a287dffb3d34e3dc1838e77a0df23f5d8e  msp_typ.spef
+  e679eda202cca9de52be70a28dedb15f9510757eac1eed26bb6f2df59ff075c9  msp_fast.lib
+  4f2436ffef5a1f41be921e4dd4163ecf1b94f251d625a25061ac5f9ad5865510  msp_fast.spef
+  91f77f9544f416fdca8ede75a96604d3282504876259421c6ffa1f6581713225  msp_func.sdc
+  19b505efe15e4c16ccbb951bc86f432b1e0028489abe164dddd7e5f756bddeb1  msp_shift.sdc
+  91f77f9544f416fdca8ede75a96604d3282504876259421c6ffa1f6581713225  msp_mbist.sdc

@@ -1,6 +1,6 @@
-=================================================
-Record 008: power virus, IR ECO and its sign-off
-=================================================
+=============================================================
+Record 008: power virus, IR ECO, its sign-off and release 1.0
+=============================================================
 
 Power virus
 ===========
@@ -248,3 +248,61 @@ and fails on a negative routed slack, router markers or antennas of the ECO.
 The merged GDS carries no time stamps (cd7935b), so a rebuild gives the same
 checksum. ``make handoff`` wrote both folders on R17 and E1 in 28 seconds;
 the abstracts of the two are equal, as every layer is blocked over the die.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 05b4d20. The release run REL cloned the repository at
+that commit into an empty folder, with ``build/`` an empty folder of its
+own, and ran ``make signoff SIGNOFF_FLAGS=--release``. It started at
+07:52:56 and ended at 09:04:28 UTC on 2026-12-24 (72 minutes) with make's
+exit status 0. In order it built synthesis, the frozen layout R17, its GDS,
+E0, the ECO E1, its GDS and the hand-off views of both, and passed the own
+checks: the floorplan check, the four-state reset check, both proofs of the
+equivalence checker (synthesized and final netlist), the scan shift through
+all 32 chains and the failure of the chain cut at flop 255 of chain 21, the
+clock skew at every corner, and the pending check of both routed summaries.
+Then the two sign-off runs, one after the other:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1156 s
+  PASS  rtl          7 of 7 items passed, 1168 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 534 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS msp: 31 passed; not applicable: frozen, rebuilt, levels
+
+  PASS  frozen       6 of 6 items passed, 656 s
+  PASS  ir           2 of 2 items passed, 982 s
+  PASS  lvs          10 of 10 items passed, 1271 s
+  PASS  drc          3 of 3 items passed, 1353 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS msp_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The ``record`` check of each found its figures within 2% of
+``runs/signoff.csv`` (W3's for msp, W5's for msp_eco). The rebuilt DEFs of
+R17 and E1 are byte for byte those of W3 and W5, so every figure repeats:
+
+=============================  ==============================  ==============================
+Figure                         msp (frozen, workload)          msp_eco (ECO, virus)
+=============================  ==============================  ==============================
+Setup, worst                   +0.109 ns (func, mbist, slow)   +0.117 ns (func, mbist, slow)
+Hold, worst                    +0.082 ns (shift, fast)         +0.080 ns (shift, fast)
+Power, typical                 179.84 mW                       278.09 mW
+Drop, VDD and VSS              8.19 and 9.21 mV (0.77%)        8.12 and 8.28 mV (0.69%)
+Clock skew, port skew          0.387, 0.150 ns                 0.383, 0.146 ns
+Placed cells, utilization      152,280, 69.1%                  152,402, 69.2%
+DRC markers, router markers    0, 0                            0, 0
+=============================  ==============================  ==============================
+
+At a release of over 10,000 cells the sign-off's DRC leaves out the kit's
+extra rules (590 rules run, against 862 in W3 and W5). The extra rules
+passed on the same layouts in W3 (R17) and W5 (E1), not in REL.
+
+The hand-off views that REL wrote, with their SHA-256 checksums as
+``SHA256SUMS`` lists them, are given in ``doc/integration.rst``. Every
+view but ``msp.gds`` has the checksum that ``make handoff`` gave before the
+release from the same layouts; the GDS was then still merged with time
+stamps.

@@ -328,6 +328,15 @@ figures.
      - n/a
      - 0 (router and GDS)
      - 69.2%
+   * - REL
+     - 05b4d20, release 1.0 (make signoff SIGNOFF_FLAGS=--release, clean checkout)
+     - both sign-offs, all modes and corners, SIGNOFF PASS for msp and msp_eco
+     - +0.109 / +0.117
+     - 0.000
+     - +0.082 / +0.080
+     - n/a
+     - 0 (router and GDS)
+     - 69.1% / 69.2%
 
 Records
 =======
@@ -341,4 +350,4 @@ The runs that decided something have a record each:
 - ``005_signoff.rst``: the whole sign-off W1 and the layouts R6 and R7 that answer it.
 - ``006_closure.rst``: the CI of the routed flow, the misses of R7, the layouts R8 and R9, and the whole sign-off W2.
 - ``007_exceptions.rst``: the comparison with the RTL without an exception, the layouts R10 to R17, the slews of the flow against the sign-off's, the whole sign-off W3, and the sign-off at the head (W4, W4b).
-- ``008_ir_eco.rst``: the power virus (V1), the drop before the IR ECO (E0), the ECO (E1), and its whole sign-off W5.
+- ``008_ir_eco.rst``: the power virus (V1), the drop before the IR ECO (E0), the ECO (E1), its whole sign-off W5, and the release run REL of release 1.0.
