@@ -116,7 +116,9 @@ cause, ``PHASE_MOVED`` included                         Transfers). A write at t
 ``ERR_CNTn`` write and an error counted on link n       At the same edge the write clears first and the error counts
                                                         after it, so a write that clears both bytes leaves the counter
                                                         at 1, as an earlier write does. After a later write the cleared
-                                                        bytes read 0.
+                                                        bytes read 0. A write that strobes one byte keeps the other, and
+                                                        the error then adds one to the whole 16-bit value (0x01FF with
+                                                        byte 1 cleared at the edge of the error reads 0x0100).
 Register read at the edge of a hardware update          The read returns the value from before the update.
 ``CTRL.TBL_LOADED`` write and an accepted MBIST start   TBL_VALID ends clear in either order. A write decided first is
                                                         undone by the start, and a later one is refused (SLVERR).

@@ -326,20 +326,27 @@
   localparam int MOVED_EDGE    = 2;
   localparam int SWEEP_REACH   = 10;
 
-  localparam int SCENE_ERRORS  = 0;
-  localparam int SCENE_REALIGN = 1;
+  localparam int SCENE_ERRORS    = 0;
+  localparam int SCENE_REALIGN   = 1;
+  localparam int SCENE_NEW_CAUSE = 2;
 
-  localparam int SWEEP_W1C     = 0;
-  localparam int SWEEP_CLEAR   = 1;
-  localparam int SWEEP_READ    = 2;
+  localparam int SWEEP_W1C       = 0;
+  localparam int SWEEP_CLEAR     = 1;
+  localparam int SWEEP_READ      = 2;
+  localparam int SWEEP_READ_BITS = 3;
 
-  // The error scene fails the same checks in frames 3 and 6, so the access
-  // always finds the bits set and the counter above 0, and meets frame 6.
-  // The realign scene is in phase up to line 36 and one line late from 41:
-  // four crossings fail their marker checks, and after the drain the markers
-  // of line 81 end the realignment. Returns the edge of the update, counted
-  // from stream_base.
-  function automatic int build_sweep_stream(int scene, int link_a, int check_a, int link_b, int check_b);
+  // The error scene fails the same checks in frames 3 to fill + 2 and again
+  // in frame fill + 5, which the access meets. With fill at 1 (frames 3 and
+  // 6) the access always finds the bits set and the counter above 0. The new
+  // cause scene fails link_b in the meeting frame only, so its bit rises at
+  // the update. The realign scene is in phase up to line 36 and one line late
+  // from 41: four crossings fail their marker checks, and after the drain the
+  // markers of line 81 end the realignment. Returns the edge of the update,
+  // counted from stream_base.
+  function automatic int build_sweep_stream(int scene, int link_a, int check_a, int link_b, int check_b,
+                                            int fill);
+    int meeting;
+
     if (scene == SCENE_REALIGN) begin
       build_empty_stream(24);
       for (int line = 96; line > 40; line--)
@@ -349,14 +356,22 @@
       leadout_offset = 97;
       return 81 + 1 + MOVED_EDGE;
     end
-    build_empty_stream(9);
-    add_fault(12, link_a, check_a);
-    add_fault(24, link_a, check_a);
-    if (link_b >= 0) begin
-      add_fault(12, link_b, check_b);
-      add_fault(24, link_b, check_b);
+
+    meeting = 4 * (fill + 5);
+    build_empty_stream(fill + 8);
+    for (int frame = 3; frame < fill + 3; frame++) begin
+      add_fault(4 * frame, link_a, check_a);
+      if (link_b >= 0 && scene == SCENE_ERRORS)
+        add_fault(4 * frame, link_b, check_b);
     end
-    return 24 + 1 + ERROR_EDGE;
+    add_fault(meeting, link_a, check_a);
+    if (link_b >= 0)
+      add_fault(meeting, link_b, check_b);
+    return meeting + 1 + ERROR_EDGE;
+  endfunction
+
+  function automatic logic [31:0] error_counted(logic [31:0] value);
+    return (value[15:0] == 16'hFFFF) ? value : value + 32'd1;
   endfunction
 
   // Runs the stream with RUN set, and makes the access so that it lands
@@ -364,8 +379,8 @@
   // offered from the next clk_axi edge and taken at the one after, so it
   // lands at post_edge + 5.
   task automatic access_against_update(input int kind, input logic [15:0] addr, input logic [31:0] data,
-                                       input int update_edge, input int offset, output int seen_offset,
-                                       output logic [31:0] read_value);
+                                       input logic [3:0] strb, input int update_edge, input int offset,
+                                       output int seen_offset, output logic [31:0] read_value);
     logic [1:0] resp;
     int         lead;
     int         post_edge;
@@ -383,11 +398,11 @@
 
     wait (cycle >= post_edge);
     #(drive_delay);
-    if (kind == SWEEP_READ) begin
+    if (kind == SWEEP_READ || kind == SWEEP_READ_BITS) begin
       axi_read_ex(addr, 0, 1'b0, read_value, resp);
       seen_offset = (ar_cycle - 1) - (stream_base + update_edge);
     end else begin
-      axi_write_ex(addr, data, 4'hF, 0, 1'b0, resp);
+      axi_write_ex(addr, data, strb, 0, 1'b0, resp);
       seen_offset = (aw_cycle - 1) - (stream_base + update_edge);
     end
     if (resp != OKAY)
@@ -405,15 +420,22 @@
   // Sweeps one access over every edge from SWEEP_REACH before to SWEEP_REACH
   // after the update, the meeting edge included, and accepts only the end
   // state of that edge. A write at or before the update leaves it standing
-  // (bits set, counter at 1), a later one clears it. A read at the update
-  // returns the value from before it. Both outcomes must occur, and the
-  // meeting edge must give the first.
-  task automatic sweep_against_update(input string what, input int scene, input int kind,
-                                      input logic [15:0] addr, input logic [31:0] data,
-                                      input logic [31:0] bits, input logic [31:0] side,
-                                      input int link_a, input int check_a,
-                                      input int link_b, input int check_b);
+  // (bits set, counter cleared and then counted), a later one clears it. A
+  // read at the update returns the value from before it. Both outcomes must
+  // occur, and the meeting edge must give the first.
+  //
+  // A counter write that strobes one byte meets the error with byte 0 at FF
+  // and byte 1 above 0, so that the count carries across the byte that the
+  // write splits off and each byte shows whether it was kept. Without the
+  // carry a byte 1 clear gives the same value in either order.
+  task automatic sweep_offsets(input string what, input int scene, input int kind,
+                               input logic [15:0] addr, input logic [31:0] data,
+                               input logic [3:0] strb,
+                               input logic [31:0] bits, input logic [31:0] side,
+                               input int link_a, input int check_a,
+                               input int link_b, input int check_b);
     int          update_edge;
+    int          fill;
     int          seen;
     int          stands_count = 0;
     int          cleared_count = 0;
@@ -421,16 +443,31 @@
     logic [31:0] value_before;
     logic [31:0] value_read;
     logic [31:0] value_after;
+    logic [31:0] value_met;
+    logic [31:0] cleared_bytes;
     logic [31:0] stands;
     logic [31:0] cleared;
     logic [31:0] got;
     logic [31:0] want;
 
     reg_write(REG_LINK_MASK, 32'd0);
+    cleared_bytes = {16'd0, {8{strb[1]}}, {8{strb[0]}}};
     for (int offset = -SWEEP_REACH; offset <= SWEEP_REACH; offset++) begin
+      if (kind == SWEEP_READ_BITS)
+        reg_write(addr, 32'hFFFF_FFFF);
       reg_read(addr, value_before);
-      update_edge = build_sweep_stream(scene, link_a, check_a, link_b, check_b);
-      access_against_update(kind, addr, data, update_edge, offset, seen, value_read);
+      fill = 1;
+      if (kind == SWEEP_CLEAR && strb[1:0] != 2'b11) begin
+        fill = 255 - int'(value_before[7:0]);
+        if (fill == 0 || value_before[15:8] == 8'd0)
+          fill += 256;
+      end
+      value_met = value_before;
+      repeat (fill)
+        value_met = error_counted(value_met);
+
+      update_edge = build_sweep_stream(scene, link_a, check_a, link_b, check_b, fill);
+      access_against_update(kind, addr, data, strb, update_edge, offset, seen, value_read);
       reg_read(addr, value_after);
       if (seen != offset)
         fail($sformatf("%s: access meant for offset %0d landed at offset %0d", what, offset, seen));
@@ -442,22 +479,31 @@
           got     = value_after;
         end
         SWEEP_CLEAR: begin
-          stands  = 32'd1;
-          cleared = 32'd0;
+          stands  = error_counted(value_met & ~cleared_bytes);
+          cleared = error_counted(value_met) & ~cleared_bytes;
           got     = value_after;
         end
-        default: begin
-          stands  = value_before + 32'd1;
-          cleared = value_before + 32'd2;
+        SWEEP_READ_BITS: begin
+          stands  = value_before | side;
+          cleared = value_before | side | bits;
           got     = value_read;
-          if (value_after != value_before + 32'd2)
-            fail($sformatf("%s: %08h after the stream, expected %08h", what, value_after, value_before + 32'd2));
+          if (value_after != cleared)
+            fail($sformatf("%s: %08h after the stream, expected %08h", what, value_after, cleared));
+        end
+        default: begin
+          stands  = value_met;
+          cleared = error_counted(value_met);
+          got     = value_read;
+          if (value_after != cleared)
+            fail($sformatf("%s: %08h after the stream, expected %08h", what, value_after, cleared));
         end
       endcase
       want = (seen <= 0) ? stands : cleared;
       if (got != want)
-        fail($sformatf("%s, access %0d edges after the update: %08h (before %08h), the rule allows only %08h",
-                       what, seen, got, value_before, want));
+        fail($sformatf("%s, access %0d edges after the update: %08h (before %08h%s), the rule allows only %08h",
+                       what, seen, got, value_before,
+                       (kind == SWEEP_CLEAR || kind == SWEEP_READ) ? $sformatf(", %08h until the update", value_met) : "",
+                       want));
       if (got == stands)
         stands_count++;
       else if (got == cleared)
@@ -471,6 +517,48 @@
                      what, stands_count, cleared_count, meeting_stands));
     note($sformatf("%s: offsets %0d to %0d, %0d trials with the access first (meeting edge included), %0d with the update first",
                    what, -SWEEP_REACH, SWEEP_REACH, stands_count, cleared_count));
+  endtask
+
+  // One process runs every sweep and each call only posts its request, as for
+  // the AXI engines, so that the simulator builds the sweep once.
+  typedef struct {
+    string       what;
+    int          scene;
+    int          kind;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    logic [31:0] bits;
+    logic [31:0] side;
+    int          link_a;
+    int          check_a;
+    int          link_b;
+    int          check_b;
+  } sweep_request_t;
+
+  bit             sweep_pending = 1'b0;
+  sweep_request_t sweep_request;
+
+  initial begin
+    forever begin
+      wait (sweep_pending);
+      sweep_offsets(sweep_request.what, sweep_request.scene, sweep_request.kind, sweep_request.addr,
+                    sweep_request.data, sweep_request.strb, sweep_request.bits, sweep_request.side,
+                    sweep_request.link_a, sweep_request.check_a, sweep_request.link_b, sweep_request.check_b);
+      sweep_pending = 1'b0;
+    end
+  end
+
+  task automatic sweep_against_update(input string what, input int scene, input int kind,
+                                      input logic [15:0] addr, input logic [31:0] data,
+                                      input logic [3:0] strb,
+                                      input logic [31:0] bits, input logic [31:0] side,
+                                      input int link_a, input int check_a,
+                                      input int link_b, input int check_b);
+    wait (!sweep_pending);
+    sweep_request = '{what, scene, kind, addr, data, strb, bits, side, link_a, check_a, link_b, check_b};
+    sweep_pending = 1'b1;
+    wait (!sweep_pending);
   endtask
 
   task automatic run_link_errors();
@@ -520,13 +608,23 @@
 
     // accesses against errors of the same cause, on links 1 to 4
     sweep_against_update("LINK_ERR write of 1, links 1 and 3", SCENE_ERRORS, SWEEP_W1C, REG_LINK_ERR,
-                         32'h0000_0402, 32'h0000_0402, 32'd0, 0, FAULT_HEADER, 2, FAULT_TRAILER);
+                         32'h0000_0402, 4'hF, 32'h0000_0402, 32'd0, 0, FAULT_HEADER, 2, FAULT_TRAILER);
     sweep_against_update("ERR_CNT2 write", SCENE_ERRORS, SWEEP_CLEAR, REG_ERR_CNT1 + 16'd4,
-                         32'hA5A5_0001, 32'd0, 32'd0, 1, FAULT_MARKER, -1, 0);
+                         32'hA5A5_0001, 4'hF, 32'd0, 32'd0, 1, FAULT_MARKER, -1, 0);
     sweep_against_update("ERR_CNT4 write", SCENE_ERRORS, SWEEP_CLEAR, REG_ERR_CNT1 + 16'd12,
-                         32'hA5A5_0001, 32'd0, 32'd0, 3, FAULT_CROSSING, -1, 0);
+                         32'hA5A5_0001, 4'hF, 32'd0, 32'd0, 3, FAULT_CROSSING, -1, 0);
     sweep_against_update("ERR_CNT1 read", SCENE_ERRORS, SWEEP_READ, REG_ERR_CNT1,
-                         32'd0, 32'd0, 32'd0, 0, FAULT_TRAILER, -1, 0);
+                         32'd0, 4'hF, 32'd0, 32'd0, 0, FAULT_TRAILER, -1, 0);
+
+    // partial counter clears, byte 0 at FF when the error counts
+    sweep_against_update("ERR_CNT1 write of byte 1", SCENE_ERRORS, SWEEP_CLEAR, REG_ERR_CNT1,
+                         32'h5A5A_5A5A, 4'h2, 32'd0, 32'd0, 0, FAULT_HEADER, -1, 0);
+    sweep_against_update("ERR_CNT3 write of byte 0", SCENE_ERRORS, SWEEP_CLEAR, REG_ERR_CNT1 + 16'd8,
+                         32'h5A5A_5A5A, 4'h1, 32'd0, 32'd0, 2, FAULT_TRAILER, -1, 0);
+
+    // LINK_ERR read against a new cause
+    sweep_against_update("LINK_ERR read", SCENE_NEW_CAUSE, SWEEP_READ_BITS, REG_LINK_ERR,
+                         32'd0, 4'hF, 32'h0000_8000, 32'h0000_0020, 1, FAULT_HEADER, 3, FAULT_CROSSING);
   endtask
 
   // --------------------------------------------------------------------------
@@ -566,7 +664,7 @@
 
     // PHASE_MOVED written 1 against the end of a realignment
     sweep_against_update("LINK_ERR write of PHASE_MOVED", SCENE_REALIGN, SWEEP_W1C, REG_LINK_ERR,
-                         32'h0001_0000, 32'h0001_0000, 32'h0000_1111, -1, 0, -1, 0);
+                         32'h0001_0000, 4'hF, 32'h0001_0000, 32'h0000_1111, -1, 0, -1, 0);
   endtask
 
   // --------------------------------------------------------------------------
