@@ -11,6 +11,8 @@ PNR         = laypnr
 SIM         = poppy
 EQUIV       = eqcheck
 
+TOOL_PROGRAMS = $(SYNTH) $(PNR) $(SIM) $(EQUIV)
+
 PNR_THREADS   = 8
 SIM_THREADS   = 4
 EQUIV_THREADS = 8
