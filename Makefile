@@ -209,16 +209,19 @@ equiv-final: $(EQUIV_NETLIST)
 
 SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_BROKEN  ?= 21
-SCAN_DIR      = $(FLOW_DIR)/scan_shift
-SCAN_REPORT   = $(FLOW_DIR)/reports/scan_chains.rpt
-SCAN_ORDER    = $(FLOW_DIR)/reports/scan_order.txt
+SCAN_DIR     ?= $(FLOW_DIR)/scan_shift
+SCAN_REPORT  ?= $(FLOW_DIR)/reports/scan_chains.rpt
+SCAN_ORDER   ?= $(FLOW_DIR)/reports/scan_order.txt
 
 # $(1): netlist, $(2): file list
 scan_file_list = printf '%s\n' +define+FUNCTIONAL +incdir+$(SCAN_DIR) \
     $(foreach model,$(SRAM_MODELS) $(CELL_MODELS),-v $(model)) $(1) tb/scan_shift_tb.sv > $(2)
 
-# The stitch stage writes the chain report and order beside its database.
-$(SCAN_REPORT) $(SCAN_ORDER): $(FLOW_DIR)/stitch.odb
+# The stitch stage writes the chain report and order beside its database. A
+# later ECO that adds flops to the chains writes its own, given as SCAN_STAGE.
+SCAN_STAGE ?= $(FLOW_DIR)/stitch.odb
+
+$(SCAN_REPORT) $(SCAN_ORDER): $(SCAN_STAGE)
 	@test -f $@ || { echo "$@ missing: the stitch stage did not write it"; exit 1; }
 
 $(SCAN_DIR)/scan_lengths.svh: $(SCAN_REPORT) scripts/scan_shift.py
@@ -244,20 +247,25 @@ scan-shift-broken: $(SCAN_NETLIST) $(SCAN_ORDER) $(SCAN_DIR)/scan_lengths.svh
 
 CLOCK_SKEW_STAGE   ?= final
 CLOCK_SKEW_CORNERS ?= slow typ fast
-clock_skew_log      = $(FLOW_DIR)/clock_skew_$(CLOCK_SKEW_STAGE)_$(1).log
+clock_skew_log      = $(2)/clock_skew_$(CLOCK_SKEW_STAGE)_$(1).log
 
 .PHONY: clock-skew
 
 # One session for each corner, because a generated clock's latency mixes the
 # corners loaded together. Every corner is measured before the verdict.
 clock-skew: $(FLOW_DIR)/$(CLOCK_SKEW_STAGE).odb
-	@rm -f $(foreach corner,$(CLOCK_SKEW_CORNERS),$(call clock_skew_log,$(corner)))
-	$(foreach corner,$(CLOCK_SKEW_CORNERS),-CLOCK_SKEW_STAGE=$(CLOCK_SKEW_STAGE) CLOCK_SKEW_CORNER=$(corner) $(call run_layout,scripts/clock_skew.tcl,$(call clock_skew_log,$(corner)))$(newline))
-	@failed=0; for log in $(foreach corner,$(CLOCK_SKEW_CORNERS),$(call clock_skew_log,$(corner))); do \
+	$(call clock_skew_check,$(FLOW_DIR))
+
+# $(1): layout folder
+define clock_skew_check
+	@rm -f $(foreach corner,$(CLOCK_SKEW_CORNERS),$(call clock_skew_log,$(corner),$(1)))
+	$(foreach corner,$(CLOCK_SKEW_CORNERS),-FLOW_DIR=$(1) CLOCK_SKEW_STAGE=$(CLOCK_SKEW_STAGE) CLOCK_SKEW_CORNER=$(corner) $(call run_layout,scripts/clock_skew.tcl,$(call clock_skew_log,$(corner),$(1)))$(newline))
+	@failed=0; for log in $(foreach corner,$(CLOCK_SKEW_CORNERS),$(call clock_skew_log,$(corner),$(1))); do \
 	    sed -n '/^clock skew of clk/,/^CLOCK_SKEW/p' $$log 2>/dev/null; \
 	    grep -q '^CLOCK_SKEW PASS' $$log 2>/dev/null || failed=1; \
 	done; \
 	if [ $$failed = 0 ]; then echo "CLOCK_SKEW PASS"; else echo "CLOCK_SKEW FAIL"; exit 1; fi
+endef
 
 # ------------------------------------------------------------------------------
 #  IR maps
@@ -269,7 +277,7 @@ clock-skew: $(FLOW_DIR)/$(CLOCK_SKEW_STAGE).odb
 # IR_MAP_SCALE fixes the top of the colour scale in mV, so that two maps of one
 # rail can be compared.
 SIGNOFF_OUT  ?= build/signoff/msp
-IR_MAP_TITLE ?= Last whole sign-off, layout $(FLOW_DIR)
+IR_MAP_TITLE ?= Last whole sign-off of the frozen layout ($(FLOW_DIR)), workload activity
 IR_MAP_SCALE ?=
 
 ir-map:
@@ -319,7 +327,8 @@ $(IR_ECO_DIR)/final.gds: $(IR_ECO_DIR)/final.v scripts/merge_gds.py
 # whole sign-off of the ECO.
 IR_ECO_SIGNOFF      ?= build/signoff/msp_eco
 IR_ECO_SCALE        ?= 14
-IR_ECO_BEFORE_TITLE ?= Before-run of the IR ECO on the frozen layout, power virus activity
+IR_ECO_BEFORE_TITLE ?= Before-run of the IR ECO on the frozen layout ($(FLOW_DIR)), power virus activity
+IR_ECO_AFTER_TITLE  ?= Last whole sign-off of the IR ECO ($(IR_ECO_DIR)), power virus activity
 
 .PHONY: ir-eco-maps
 ir-eco-maps:
@@ -327,7 +336,7 @@ ir-eco-maps:
 	    --title "$(IR_ECO_BEFORE_TITLE)" --out-dir doc/images --prefix ir_virus_before \
 	    --scale-mv $(IR_ECO_SCALE)
 	python3 scripts/ir_map.py --voltages $(IR_ECO_SIGNOFF)/ir --def $(IR_ECO_DIR)/final.def \
-	    --title "$(IR_MAP_TITLE)" --out-dir doc/images --prefix ir_virus_after --scale-mv $(IR_ECO_SCALE)
+	    --title "$(IR_ECO_AFTER_TITLE)" --out-dir doc/images --prefix ir_virus_after --scale-mv $(IR_ECO_SCALE)
 
 # ------------------------------------------------------------------------------
 #  Hand-off views
@@ -344,9 +353,78 @@ $(FLOW_DIR)/handoff/msp_virus_activity.tcl: $(IR_ECO_BEFORE)/ir/VDD.voltage.csv
 	cp $(IR_ECO_BEFORE)/activity/activity.tcl $@
 
 .PHONY: handoff-frozen handoff-eco
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco handoff-qual-min
 handoff-frozen: $(FLOW_DIR)/handoff/SHA256SUMS
 handoff-eco: $(IR_ECO_DIR)/handoff/SHA256SUMS
+
+# ------------------------------------------------------------------------------
+#  Minimum-quality ECO
+# ------------------------------------------------------------------------------
+
+# A functional change made on the IR ECO's routed layout. Its RTL, model,
+# bench and document changes are patches under eco/qual_min/, applied to a
+# copy of the released sources, so that rtl/ and tb/ still build the released
+# layouts. The patched RTL is synthesized on its own for the sign-off's
+# equivalence check, and the netlist change is a script on the layout.
+QUAL_MIN_SRC     ?= build/qual_min_src
+QUAL_MIN_DIR     ?= build/qual_min_eco
+QUAL_MIN_PATCHES  = $(sort $(wildcard eco/qual_min/*.patch))
+QUAL_MIN_RTL      = $(addprefix $(QUAL_MIN_SRC)/,$(RTL_FILES))
+QUAL_MIN_SOURCES  = $(RTL_FILES) $(wildcard tb/* model/*.py doc/*.rst tests/*.py) design.json
+
+.PHONY: qual-min-src qual-min-synth qual-min-eco qual-min-gds qual-min-equiv qual-min-scan qual-min-skew \
+        qual-min-checks handoff-qual-min
+
+qual-min-src: $(QUAL_MIN_SRC)/design.json
+
+$(QUAL_MIN_SRC)/design.json: $(QUAL_MIN_PATCHES) $(QUAL_MIN_SOURCES) scripts/eco_copy.py
+	@test -n "$(QUAL_MIN_PATCHES)" || { echo "no patches under eco/qual_min"; exit 1; }
+	python3 scripts/eco_copy.py --out $(QUAL_MIN_SRC) $(QUAL_MIN_PATCHES)
+
+$(QUAL_MIN_RTL): $(QUAL_MIN_SRC)/design.json
+
+qual-min-synth: $(QUAL_MIN_DIR)/synth/synth.v
+
+$(QUAL_MIN_DIR)/synth/synth.v: $(QUAL_MIN_RTL) $(CONSTRAINTS) tools/synth.tcl
+	$(call run_synthesis,$(QUAL_MIN_DIR)/synth,$(FLOW_SDC),$(QUAL_MIN_RTL))
+
+qual-min-eco: $(QUAL_MIN_DIR)/final.v
+
+$(QUAL_MIN_DIR)/final.v: $(IR_ECO_DIR)/final.v flow/qual_min_eco.tcl flow/extract.tcl flow/layers.tcl \
+                         $(FLOW_DIR)/reports/scan_chains.rpt $(FLOW_DIR)/reports/scan_order.txt $(STAGE_DEPS)
+	@mkdir -p $(QUAL_MIN_DIR)
+	FLOW_DIR=$(IR_ECO_DIR) ECO_DIR=$(QUAL_MIN_DIR) SCAN_REPORT_START=$(FLOW_DIR)/reports \
+	    $(call run_layout,flow/qual_min_eco.tcl,$(QUAL_MIN_DIR)/qual_min_eco.log)
+
+$(QUAL_MIN_DIR)/final.odb $(QUAL_MIN_DIR)/final.def $(QUAL_MIN_DIR)/reports/final_summary.rpt: $(QUAL_MIN_DIR)/final.v
+	@test -f $@ || { echo "$@ missing: the minimum-quality ECO stage did not write it"; exit 1; }
+
+qual-min-gds: $(QUAL_MIN_DIR)/final.gds
+
+$(QUAL_MIN_DIR)/final.gds: $(QUAL_MIN_DIR)/final.v scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(QUAL_MIN_DIR)/final.def --out $@ > $(QUAL_MIN_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(QUAL_MIN_DIR)/gds.log; exit 1; }
+	@tail -3 $(QUAL_MIN_DIR)/gds.log
+
+$(eval $(call handoff_rules,$(QUAL_MIN_DIR)))
+handoff-qual-min: $(QUAL_MIN_DIR)/handoff/SHA256SUMS
+
+# Own checks of the ECO's layout: the netlist against the patched RTL, the scan
+# shift through the chains that the ECO lengthened, and the clock skew.
+qual-min-equiv: $(QUAL_MIN_DIR)/final.v $(QUAL_MIN_RTL)
+	$(call run_layout_equivalence,$(QUAL_MIN_DIR)/equiv_final,$(QUAL_MIN_DIR)/final.v,$(QUAL_MIN_RTL))
+
+qual_min_scan = SCAN_NETLIST=$(QUAL_MIN_DIR)/final.v SCAN_DIR=$(QUAL_MIN_DIR)/scan_shift \
+                SCAN_REPORT=$(QUAL_MIN_DIR)/reports/scan_chains.rpt SCAN_ORDER=$(QUAL_MIN_DIR)/reports/scan_order.txt \
+                SCAN_STAGE=$(QUAL_MIN_DIR)/final.v
+
+qual-min-scan: $(QUAL_MIN_DIR)/final.v
+	$(MAKE) scan-shift scan-shift-broken $(qual_min_scan)
+
+qual-min-skew: $(QUAL_MIN_DIR)/final.odb
+	$(call clock_skew_check,$(QUAL_MIN_DIR))
+
+qual-min-checks: qual-min-equiv qual-min-scan qual-min-skew
 
 # ------------------------------------------------------------------------------
 #  Slews of the flow against the sign-off's
@@ -377,14 +455,43 @@ slew-compare: $(FLOW_DIR)/final.v
 # judges them against the recorded ones instead.
 SIGNOFF_FLAGS ?= --record
 
-signoff:
+signoff: prereqs
 	$(MAKE) final gds handoff picture check reset-x equiv equiv-final scan-shift scan-shift-broken clock-skew
+	$(MAKE) qual-min-synth qual-min-checks
 	python3 scripts/check_pending.py $(FLOW_DIR)/reports/final_summary.rpt signoff/pending
 	python3 scripts/check_pending.py $(IR_ECO_DIR)/reports/final_summary.rpt signoff/pending
+	python3 scripts/check_pending.py $(QUAL_MIN_DIR)/reports/final_summary.rpt signoff/pending
 	signoff run signoff/msp.toml $(SIGNOFF_FLAGS) --out build/signoff/msp
 	signoff run signoff/msp_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/msp_eco
+	signoff run signoff/msp_qmin.toml $(SIGNOFF_FLAGS) --out build/signoff/msp_qmin
 	$(MAKE) ir-map
 	$(MAKE) ir-eco-maps
+
+# ------------------------------------------------------------------------------
+#  Programs and modules
+# ------------------------------------------------------------------------------
+
+# Every program, Python module and setting that make signoff uses, checked
+# before the first stage so that a missing one stops the run at once. The
+# tools of each step are named in tools/.
+PREREQ_PROGRAMS = $(TOOL_PROGRAMS) signoff openroad klayout python3 patch sha256sum
+PREREQ_MODULES  = numpy matplotlib
+
+.PHONY: prereqs
+prereqs:
+	@missing=""; \
+	for program in $(PREREQ_PROGRAMS); do \
+	    command -v $$program > /dev/null || missing="$$missing $$program"; \
+	done; \
+	for module in $(PREREQ_MODULES); do \
+	    python3 -c "import $$module" 2> /dev/null || missing="$$missing python3-module:$$module"; \
+	done; \
+	for variable in PDK_ROOT FLOW_HOME PYTHON_EXE; do \
+	    [ -n "$$(printenv $$variable)" ] || missing="$$missing environment:$$variable"; \
+	done; \
+	[ -z "$(PYTHON_EXE)" ] || $(PYTHON_EXE) -c "import klayout.db" 2> /dev/null || missing="$$missing PYTHON_EXE-module:klayout"; \
+	if [ -n "$$missing" ]; then echo "make signoff needs:$$missing (see README, Requirements)"; exit 1; fi; \
+	echo "prerequisites present"
 
 # ------------------------------------------------------------------------------
 #  Continuous integration
@@ -399,10 +506,13 @@ signoff:
 ci:
 	python3 -m model.test_model
 	python3 tests/gen_cases.py --check
+	$(MAKE) qual-min-src
+	cd $(QUAL_MIN_SRC) && python3 -m model.test_model && python3 tests/gen_cases.py --check
 	$(MAKE) -j2 ci-sources ci-layout
 
 ci-sources:
 	signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/msp_qmin.toml --only design,bench --out build/signoff/qmin_bench
 
 ci-layout:
 	$(MAKE) final reports check reset-x equiv equiv-final scan-shift scan-shift-broken clock-skew
@@ -410,6 +520,8 @@ ci-layout:
 	signoff run signoff/msp.toml --early $(FLOW_DIR)/detail.def --out build/signoff/early
 	$(MAKE) ir-eco
 	python3 scripts/check_pending.py $(IR_ECO_DIR)/reports/final_summary.rpt signoff/pending
+	$(MAKE) qual-min-eco qual-min-equiv
+	python3 scripts/check_pending.py $(QUAL_MIN_DIR)/reports/final_summary.rpt signoff/pending
 
 clean:
-	rm -rf $(FLOW_DIR) $(IR_ECO_DIR) $(IR_ECO_BEFORE)
+	rm -rf $(FLOW_DIR) $(IR_ECO_DIR) $(IR_ECO_BEFORE) $(QUAL_MIN_SRC) $(QUAL_MIN_DIR)

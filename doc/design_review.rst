@@ -142,3 +142,94 @@ Bench runs are named as ``test=NAME`` of the top-level testbench.
        phase stop the input, the pipeline drains, and the counter restarts at
        the new phase. While idle the counter follows the markers at once.
      - ``test=realign``.
+
+Minimum-quality ECO
+===================
+
+The minimum-quality change of version 2 (register ``QUAL_MIN``, made as an
+ECO on the IR ECO's routed layout) was reviewed from its patched
+specification and its ECO plan before the RTL patch and the netlist script
+were written. The reviewer worked the write against crossings in flight, each
+reset, scan shift with the new flops, the address hole that becomes a
+register, and the timing of the new paths on the start layout. The findings
+and their fixes are given in the following table. The proof named is the
+equivalence checker's proof of the ECO's netlist against the patched RTL
+(``make qual-min-equiv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - QM-1
+     - The plan took the D pins of the address flops for the address alone,
+       but the flops hold by a mux on an ungated clock leaf. A new hit flop
+       for word 11 fed from them would have reloaded on every ``clk_axi``
+       edge while the RTL holds it.
+     - medium
+     - No hit flop is added: every ``clk_axi`` leaf of the start layout drives
+       its full fanout of 8. Word 11 is decoded from the held address in the
+       core cycle, in the RTL and in the netlist.
+     - The proof.
+   * - QM-2
+     - The response and ID patches relied on one-hot hit bits, which the
+       hit flops need not hold from any start state: a write with the hit
+       bits of words 11 and 0 set answered SLVERR in the RTL and OKAY in the
+       netlist, and bit 8 of a read with words 0 and 3 hit differed.
+     - medium
+     - The response patch clears DECERR only (the one code with bit 0 set),
+       which with word 11 decoded means that no other hit bit is set. The RTL
+       selects ID's version byte instead of merging it, and the netlist
+       patches bits 15:8 to match.
+     - The proof.
+   * - QM-3
+     - Release 1.0's bench and model expected DECERR at 0x2C and ID version 1,
+       and the model had no ``QUAL_MIN`` from which a swept test could take
+       its expected words.
+     - medium
+     - The undefined-address checks use 0x58 and 0x5C. The model has the
+       register, the filter and the compare cycle, and a generated case
+       gives the words at ``QUAL_MIN`` 0 and 9.
+     - ``test=axi`` of the patched bench, and the model's self-checks.
+   * - QM-4
+     - Four flops added to the chain of ``LINK_MASK`` made it 513 flops long,
+       while the specification and the integration notes give 509.
+     - medium
+     - Each flop joins a different chain of 508 flops near the register, so
+       the longest chain stays at 509. The chain report of the ECO's layout
+       gives the new lengths.
+     - The scan shift test on the ECO's netlist (``make qual-min-scan``).
+   * - QM-5
+     - ``ID`` said version 2 while the TAP's IDCODE still said version 1, so a
+       tester could not tell the two layouts apart.
+     - medium
+     - IDCODE goes to 0x24D53001 in the same ECO.
+     - ``test=mbist`` and ``test=resets`` of the patched bench, and the
+       proof.
+   * - QM-6
+     - A write takes effect only at an edge that ends a core cycle with
+       ``s_axi_phase`` low, so a sweep in ``clk_axi`` steps reaches every
+       other offset and can miss the edge of the compare.
+     - low
+     - The sweep runs twice, the second time with the stream one core cycle
+       later, and covers effective edges 16 to 26 after beat 0 both ways.
+     - ``test=axi`` of the patched bench.
+   * - QM-7
+     - A write of 0x10, meant as "above 15", keeps 0 and sends every
+       candidate.
+     - low
+     - The specification states that only bits 3:0 are kept, that 0 and 1
+       drop nothing and that 15 keeps only quality 15.
+     - ``test=axi`` of the patched bench (0xA0 with byte 0 strobed keeps 0).
+   * - QM-8
+     - The specification listed one change since the RTL freeze, placed the
+       compare in the track unit's step, and did not say from which RTL the
+       ECO's layout is built.
+     - low
+     - The freeze section records version 2 and how it is built, and the
+       compare is described at the sort.
+     - The patched specification.
