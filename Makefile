@@ -218,11 +218,17 @@ scan_file_list = printf '%s\n' +define+FUNCTIONAL +incdir+$(SCAN_DIR) \
     $(foreach model,$(SRAM_MODELS) $(CELL_MODELS),-v $(model)) $(1) tb/scan_shift_tb.sv > $(2)
 
 # The stitch stage writes the chain report and order beside its database. A
-# later ECO that adds flops to the chains writes its own, given as SCAN_STAGE.
+# later ECO that adds flops to the chains writes its own, given with the
+# stage that writes them as SCAN_STAGE.
 SCAN_STAGE ?= $(FLOW_DIR)/stitch.odb
 
-$(SCAN_REPORT) $(SCAN_ORDER): $(SCAN_STAGE)
+$(FLOW_DIR)/reports/scan_chains.rpt $(FLOW_DIR)/reports/scan_order.txt: $(FLOW_DIR)/stitch.odb
 	@test -f $@ || { echo "$@ missing: the stitch stage did not write it"; exit 1; }
+
+ifneq ($(SCAN_REPORT),$(FLOW_DIR)/reports/scan_chains.rpt)
+$(SCAN_REPORT) $(SCAN_ORDER): $(SCAN_STAGE)
+	@test -f $@ || { echo "$@ missing: $(SCAN_STAGE) did not come with it"; exit 1; }
+endif
 
 $(SCAN_DIR)/scan_lengths.svh: $(SCAN_REPORT) scripts/scan_shift.py
 	@mkdir -p $(SCAN_DIR)
