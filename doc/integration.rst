@@ -15,13 +15,19 @@ straps and its ten supply taps. The abstract blocks every layer that the
 block uses over the whole die, so the chip routes nothing over the block and
 meets its supply at the taps alone.
 
-The figures in these notes come from four runs. R17 is the routed layout
+The figures in these notes come from four runs, and those of version 2
+from a fifth, W6, the whole sign-off of E2. R17 is the routed layout
 that the flow at commit a552b6a builds. W3 is the whole sign-off of R17 at
 that commit, with the activity of the sustained workload. E0, the ECO's
 before-run, is the IR ECO's own sign-off configuration applied to R17
 itself, power and IR checks only, with the power virus's activity. W5 is the
 whole sign-off of the IR ECO's layout E1 (``make ir-eco`` on R17) with the
 same configuration.
+
+Version 2 of the block, the layout E2, adds the register ``QUAL_MIN`` as an
+ECO on E1 (section Version 2). Its ports, pins, outline, taps and clock
+tree are those of E1, so every figure of these notes that is not given for
+E2 holds for it too.
 
 The outline is given in the following table.
 
@@ -183,6 +189,10 @@ Clock         Flops  Count  Chains
 The 15,878 flops take 509 shift cycles to load, or 25.45 us at 20 MHz. The
 order of every chain, one flop a line, is written by the stitch stage to
 ``build/flow/reports/scan_order.txt``. It is not among the hand-off files.
+In E2 the four flops of ``QUAL_MIN`` lengthen chains 12, 15, 17 and 21 to
+509 flops, so 17 chains hold 509 and 14 hold 508. The 15,882 flops still
+load in 509 shift cycles. E2's chain report and order are
+``build/qual_min_eco/reports/scan_chains.rpt`` and ``scan_order.txt``.
 
 Supply
 ======
@@ -250,7 +260,13 @@ E0, frozen, virus      VDD    13.06 mV (1.09%)  19.2 mV     6.14 mV
 E0, frozen, virus      VSS    13.49 mV (1.12%)  19.2 mV     5.71 mV
 W5, ECO, virus         VDD    8.12 mV (0.68%)   19.2 mV     11.08 mV
 W5, ECO, virus         VSS    8.28 mV (0.69%)   19.2 mV     10.92 mV
+W6, E2, virus          VDD    8.13 mV (0.68%)   19.2 mV     11.07 mV
+W6, E2, virus          VSS    8.29 mV (0.69%)   19.2 mV     10.91 mV
 =====================  =====  ================  ==========  ===================
+
+E2 adds 157 cells to E1 and draws 278.26 mW at the virus (W6). Its tap
+currents differ from E1's by 0.06 mA at most, so the ECO column of the
+table above holds for E2, and it leaves the chip's grid 10.91 mV.
 
 With the ECO the block takes at most 8.28 mV of the 19.2 mV that the virus
 may drop at 1.25 times its power, and leaves the chip's grid 10.92 mV up to
@@ -321,6 +337,35 @@ come from a session of their own, so that two modes never add up. The timing
 views give every input an ideal driver, so that the chip counts its own
 driver once.
 
+Version 2
+=========
+
+Version 2 adds a minimum quality for the muons that the block sends. The
+register is given in the following table, with the two identity values that
+tell the versions apart.
+
+============  ========  ====  =====  ==============================================
+Register      Offset    Type  Reset  Fields
+============  ========  ====  =====  ==============================================
+``QUAL_MIN``  0x2C      RW    0      [3:0] lowest quality that is sent; version 1
+                                     answers DECERR here
+``ID``        0x00      RO           0x4D53020C (version 2), was 0x4D53010C
+IDCODE        TAP 0001               0x24D53001 (version 2), was 0x14D53001
+============  ========  ====  =====  ==============================================
+
+A candidate whose quality is below ``QUAL_MIN`` is not sent, and its word
+is a null word. At 0 or 1 the block sends what version 1 sends, so software
+of version 1 runs unchanged, and it may set the register at any time. A
+write applies to every crossing whose beat 0 is sampled at most 20 ``clk``
+edges before the edge at which the write takes effect, or after it, and to
+no earlier crossing, so no crossing sees two values. The latency stays 28 cycles. The four
+``QUAL_MIN`` flops are scanned (section Scan).
+
+E2 is built by ``make qual-min-eco`` from E1's routed database, with the
+patches of ``eco/qual_min/`` applied to a copy of the sources by ``make
+qual-min-src``. It keeps every cell of E1 in its place, E1's clock tree,
+pins and outline, and adds 157 cells near the register block and the sort.
+
 Databases and hand-off
 ======================
 
@@ -339,16 +384,22 @@ layout, which ``signoff/msp_eco.toml`` checks, so the pins and taps of these
 notes hold for both databases. Each is signed off with its own
 configuration: the frozen layout with ``signoff/msp.toml`` at the workload's
 activity, the ECO with ``signoff/msp_eco.toml`` at the virus's.
-``make signoff`` rebuilds both from a clean checkout, with both hand-offs,
-and runs both sign-offs. The ECO is the database to integrate: it meets the
-same timing and the lower drop.
+The minimum-quality ECO (``make qual-min-eco``) is a script on the IR
+ECO's routed database: it reads ``build/ir_eco/final.odb``, adds the cells
+of version 2 by name, routes the new and changed nets, repairs timing and
+antennas on its own cells, and writes ``build/qual_min_eco/final.*``; ``make
+qual-min-gds`` merges its GDS. It is signed off with ``signoff/msp_qmin.toml``
+at the virus's activity, against the IR ECO's limits, with its design and
+bench taken from the patched copy. ``make signoff`` rebuilds all three
+layouts from a clean checkout, with their hand-offs, and runs the three
+sign-offs. E2 is the database to integrate.
 
 Hand-off files
 --------------
 
 ``make handoff`` writes the views of the frozen layout into
-``build/flow/handoff/`` and those of the ECO into
-``build/ir_eco/handoff/``. Each folder holds the merged layout
+``build/flow/handoff/``, those of the IR ECO into ``build/ir_eco/handoff/``
+and those of E2 into ``build/qual_min_eco/handoff/``. Each folder holds the merged layout
 (``msp.gds``), the abstract (``msp.lef``), the netlist without fill cells
 (``msp.v``), a Liberty view and parasitics for each corner
 (``msp_slow.lib``, ``msp_slow.spef`` and the same for ``typ`` and

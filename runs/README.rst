@@ -337,6 +337,42 @@ figures.
      - n/a
      - 0 (router and GDS)
      - 69.1% / 69.2%
+   * - Q1
+     - E1 and flow/qual_min_eco.tcl of the working tree before 94afffe (hit flop for word 11)
+     - minimum-quality ECO, routed (trial)
+     - +0.043
+     - 0.000
+     - +0.085
+     - n/a
+     - 0 (router)
+     - 69.3%
+   * - Q3
+     - as Q1, word 11 decoded in the core cycle, route buffers (trial)
+     - minimum-quality ECO, routed (trial)
+     - +0.052
+     - 0.000
+     - +0.085
+     - n/a
+     - 0 (router)
+     - 69.3%
+   * - E2
+     - E1 and flow/qual_min_eco.tcl of 94afffe (make qual-min-eco, run Q6)
+     - minimum-quality ECO, routed, GDS
+     - +0.055
+     - 0.000
+     - +0.085
+     - n/a
+     - 0 (router)
+     - 69.2%
+   * - W6
+     - whole sign-off of E2 with signoff/msp_qmin.toml (94afffe)
+     - sign-off, all modes and corners, SIGNOFF PASS
+     - +0.104
+     - 0.000
+     - +0.081
+     - n/a
+     - 0 (router and GDS)
+     - 69.2%
 
 Records
 =======
@@ -351,3 +387,4 @@ The runs that decided something have a record each:
 - ``006_closure.rst``: the CI of the routed flow, the misses of R7, the layouts R8 and R9, and the whole sign-off W2.
 - ``007_exceptions.rst``: the comparison with the RTL without an exception, the layouts R10 to R17, the slews of the flow against the sign-off's, the whole sign-off W3, and the sign-off at the head (W4, W4b).
 - ``008_ir_eco.rst``: the power virus (V1), the drop before the IR ECO (E0), the ECO (E1), its whole sign-off W5, and the release run REL of release 1.0.
+- ``009_qual_min_eco.rst``: the minimum-quality ECO (its review, trials Q1 to Q6 and layout E2), its whole sign-off W6, the bench sweeps added to release 1.0, and the release run of release 1.1.
