@@ -418,8 +418,10 @@ Checksums
 ``make handoff`` lists the SHA-256 checksum of every view in
 ``SHA256SUMS`` of each folder. Release 1.0 is commit 05b4d20, and its
 release run (REL, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout) wrote the lists below; these checksums identify the delivered
-views. The merged GDS carries no time stamps, so merging the same DEF again
+checkout) wrote the first two lists below; these checksums identify the
+delivered views. Release 1.1 is commit 1626237, and its release run REL2
+wrote the same two lists again and the third, E2's, which is the layout to
+integrate. The merged GDS carries no time stamps, so merging the same DEF again
 gives the same bytes, as the ECO's GDS did when merged twice.
 
 Frozen layout, ``build/flow/handoff/SHA256SUMS``:
@@ -453,6 +455,24 @@ IR ECO, ``build/ir_eco/handoff/SHA256SUMS``:
   144b279fb261b4d8889c53eb747c98a287dffb3d34e3dc1838e77a0df23f5d8e  msp_typ.spef
   e679eda202cca9de52be70a28dedb15f9510757eac1eed26bb6f2df59ff075c9  msp_fast.lib
   4f2436ffef5a1f41be921e4dd4163ecf1b94f251d625a25061ac5f9ad5865510  msp_fast.spef
+  91f77f9544f416fdca8ede75a96604d3282504876259421c6ffa1f6581713225  msp_func.sdc
+  19b505efe15e4c16ccbb951bc86f432b1e0028489abe164dddd7e5f756bddeb1  msp_shift.sdc
+  91f77f9544f416fdca8ede75a96604d3282504876259421c6ffa1f6581713225  msp_mbist.sdc
+
+E2, ``build/qual_min_eco/handoff/SHA256SUMS``, from the release run REL2 of
+release 1.1, which also repeated every checksum above:
+
+::
+
+  6d9ffa395b97fbc0430b637e099eb260179622e052818502102ef6a549b150af  msp.gds
+  be349e5d302a7fbc896cbf02f8ae49256033bb925d6f06f819cab80b5088c345  msp.lef
+  1046abf519feddaf37fbe5aad31ebef8d286630141915ab17d41a21fea9d94a1  msp.v
+  1649032f5217cff45fc4c7ecc73d0103ef49cf73de1b96ef533b5dd348b83281  msp_slow.lib
+  98638bfe3a1121a07ddff486d069eca5809ac0073f0d5968f7a9dfbf440856a8  msp_slow.spef
+  ce8baa281d3afbd3be738e36e18dd3a489beefe8b1720e28c224b358c5db98da  msp_typ.lib
+  8660ba9a50476f14c4e74556226a3936baab3ec3277b641a575711a389a0922e  msp_typ.spef
+  b3a28380bc7fa8807170c6e97e68545f4adeeda06ab39145dd18e5f3ef48a540  msp_fast.lib
+  bd214f924d7de13d23f194d75db7f4bbcc40ab928a5b951e719bf6325dfa1513  msp_fast.spef
   91f77f9544f416fdca8ede75a96604d3282504876259421c6ffa1f6581713225  msp_func.sdc
   19b505efe15e4c16ccbb951bc86f432b1e0028489abe164dddd7e5f756bddeb1  msp_shift.sdc
   91f77f9544f416fdca8ede75a96604d3282504876259421c6ffa1f6581713225  msp_mbist.sdc

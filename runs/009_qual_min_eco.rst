@@ -214,6 +214,23 @@ Router markers, antennas       0 and 0                         0 and 0
 Mutants, coverage              100%, 95%; 99.4%, 95.0% (W3)    100%, 95%; 99.4%, 95.1%
 =============================  ==============================  ==============================
 
+The worst slack of each mode and corner, from the sign-off's figures of W5
+and W6, is given in the following table, in ns. The func and mbist modes
+read alike, as both time the same core paths.
+
+======  ==========  ======  ==========  ==========  ==========  ===========
+Check   Mode        Layout  Slow        Typical     Fast        Change
+======  ==========  ======  ==========  ==========  ==========  ===========
+Setup   func/mbist  E1      +0.117      +2.007      +2.593
+Setup   func/mbist  E2      +0.104      +2.007      +2.592      -13 ps slow
+Setup   shift       E1      +1.504      +3.096      +3.998
+Setup   shift       E2      +1.477      +3.080      +3.988      -27 ps slow
+Hold    func/mbist  E1      +0.282      +0.168      +0.094
+Hold    func/mbist  E2      +0.282      +0.168      +0.094      none
+Hold    shift       E1      +0.306      +0.173      +0.080
+Hold    shift       E2      +0.305      +0.173      +0.081      1 ps
+======  ==========  ======  ==========  ==========  ==========  ===========
+
 The worst setup path of E2 is a table read into ``resp_data_q[31]``, a
 register that the ECO did not touch but whose neighbours' nets it
 rerouted; it stands 13 ps below E1's worst and 0.104 ns above the limit.
@@ -229,3 +246,64 @@ and E1 are byte for byte those of the release run REL of release 1.0
 (sha256 4b72ea6b... and bb895673...), and R17's GDS has REL's hand-off
 checksum (477b5a49...), so the ECO's patches leave the released layouts as
 they were. Its E2 DEF equals the one that W6 read.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 1626237. The release run REL2 cloned the repository
+at that commit into an empty folder, with ``build/`` an empty folder of its
+own, and ran ``make signoff SIGNOFF_FLAGS=--release``. It started at
+17:29:43 and ended at 19:33:48 UTC on 2026-12-24 (124 minutes) with make's
+exit status 0; the CI test C10 ran beside it for its first 28 minutes. It
+checked the programs and modules first, built R17, E0, E1 and E2 with their
+GDS and hand-off views, and passed the own checks: the floorplan check, the
+four-state reset check, the three proofs of the equivalence checker
+(synthesized and final netlist of R17, E2's netlist against the patched
+RTL), the scan shift through all 32 chains of R17 and of E2 and the failure
+of the cut chain 21 in each, the clock skew of R17 and E2 at every corner,
+and the pending check of the three routed summaries. Then the three sign-off
+runs, one after the other:
+
+::
+
+  PASS  rtl          7 of 7 items passed, 1522 s
+  PASS  drc          3 of 3 items passed, 1525 s
+  PASS  faults       1 of 1 items passed, 662 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS msp: 31 passed; not applicable: frozen, rebuilt, levels
+
+  PASS  frozen       6 of 6 items passed, 778 s
+  PASS  lvs          10 of 10 items passed, 1551 s
+  PASS  drc          3 of 3 items passed, 1663 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS msp_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+  PASS  frozen       6 of 6 items passed, 807 s
+  PASS  ir           2 of 2 items passed, 1295 s
+  PASS  lvs          10 of 10 items passed, 1612 s
+  PASS  drc          3 of 3 items passed, 1725 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS msp_qmin: 31 passed; not applicable: rebuilt, levels, faults
+
+The ``record`` check of each found its figures within 2% of
+``runs/signoff.csv`` (W3's, W5's and W6's). The DEFs of R17, E1 and E2 that
+REL2 built are byte for byte those of REL (R17, E1) and W6 (E2), and every
+hand-off checksum of release 1.0 in the integration notes came out again;
+E2's are listed there. At a release the sign-off's DRC leaves out the kit's
+extra rules (590 rules); W6 ran the 862 rules with them on the same E2.
+The IR maps in ``doc/images`` are REL2's, each titled with its layout. The
+CI test C10 (``.ci/run`` in a clean clone of 1626237, empty HOME) passed in
+1,684 seconds.
+
+Open
+====
+
+- The patched specification (``build/qual_min_src/doc/spec.rst``) still
+  names only the hand-off folders of R17 and E1 in its hand-off section;
+  the integration notes name E2's.
+- Every ``clk_axi`` leaf of E1 and E2 drives the fanout limit, so a later
+  ECO can add no ``clk_axi`` flop without a new clock buffer.
+- The points left open by release 1.0 (worst drop pins, random rtl points,
+  tie-pin slews in the flow's timer, global-route overflow, one placement
+  seed, mutant 103) stand as they were.

@@ -373,6 +373,15 @@ figures.
      - n/a
      - 0 (router and GDS)
      - 69.2%
+   * - REL2
+     - 1626237, release 1.1 (make signoff SIGNOFF_FLAGS=--release, clean checkout)
+     - three sign-offs, all modes and corners, SIGNOFF PASS for msp, msp_eco and msp_qmin
+     - +0.109 / +0.117 / +0.104
+     - 0.000
+     - +0.082 / +0.080 / +0.081
+     - n/a
+     - 0 (router and GDS)
+     - 69.1% / 69.2% / 69.2%
 
 Records
 =======
