@@ -113,6 +113,11 @@ before TBL_LOADED
 cause, ``PHASE_MOVED`` included                         Transfers). A write at the edge of the error, or earlier, leaves
                                                         the bit set. A later write clears it, and it stays clear until
                                                         the cause occurs again.
+``QUAL_MIN`` write while crossings are accepted         Taken at once. The compare is made at the ``clk`` edge 21 edges after
+                                                        the one that samples a crossing's beat 0. A write that takes effect
+                                                        (see Transfers) at least one edge before that edge applies to the
+                                                        crossing, a write at that edge or later applies from the next
+                                                        crossing on. No crossing uses both values.
 ``ERR_CNTn`` write and an error counted on link n       At the same edge the write clears first and the error counts
                                                         after it, so a write that clears both bytes leaves the counter
                                                         at 1, as an earlier write does. After a later write the cleared

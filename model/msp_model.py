@@ -21,6 +21,7 @@ FIRST_WORD_CYCLE = 25
 REALIGN_COUNT    = 4
 ERROR_EDGE       = 6
 MOVED_EDGE       = 2
+COMPARE_CYCLE    = 21
 NULL_WORD        = 0x00000001
 COUNTER_MAX      = 0xFFFF
 
@@ -55,13 +56,14 @@ REG_COEF_S2        = 0x1C
 REG_COEF_S3        = 0x20
 REG_MBIST_FAIL_MAP = 0x24
 REG_CROSSINGS      = 0x28
+REG_QUAL_MIN       = 0x2C
 REG_ERR_CNT1       = 0x30
 REG_SEED_EN_S1_LO  = 0x40
 
 TABLE_SPACE        = 0x2000
 BROADCAST_TARGET   = 7
 
-ID_VALUE           = 0x4D530100
+ID_VALUE           = 0x4D530200
 ETA_WIN_RESET      = 0x7F7F
 SEED_EN_RESET      = (1 << 64) - 1
 
@@ -429,9 +431,15 @@ class Sort:
 
     def __init__(self):
         self.removed = []
+        self.below = []
 
-    def select(self, candidates):
-        remaining = [candidate for candidate in candidates if candidate.valid]
+    def select(self, candidates, qual_min=0):
+        # A candidate below QUAL_MIN is dropped before the rounds, so it is
+        # neither sent nor removes another.
+        self.below = [candidate for candidate in candidates
+                      if candidate.valid and candidate.quality < qual_min]
+        remaining = [candidate for candidate in candidates
+                     if candidate.valid and candidate.quality >= qual_min]
         sent = []
         self.removed = []
         for _ in range(4):
@@ -447,8 +455,8 @@ class Sort:
                          if candidate is not best and not shares_segment(candidate, best)]
         return sent
 
-    def words(self, candidates):
-        return [muon_word(candidate) for candidate in self.select(candidates)]
+    def words(self, candidates, qual_min=0):
+        return [muon_word(candidate) for candidate in self.select(candidates, qual_min)]
 
 
 # ------------------------------------------------------------------------------
@@ -472,6 +480,7 @@ class AxiCsr:
         self.crossings = 0
         self.err_cnt = [0] * N_LINKS
         self.seed_en = [SEED_EN_RESET] * 3
+        self.qual_min = 0
 
     # configuration as the units see it
     def coefficient(self, seed_station, station):
@@ -556,6 +565,10 @@ class AxiCsr:
             link = (address - REG_ERR_CNT1) // 4
             self.err_cnt[link] &= ~strobe_mask(strobe) & COUNTER_MAX
             return OKAY
+        if address == REG_QUAL_MIN:
+            if strobe & 1:
+                self.qual_min = data & 0xF
+            return OKAY
         if REG_SEED_EN_S1_LO <= address < REG_SEED_EN_S1_LO + 24:
             number, half = divmod((address - REG_SEED_EN_S1_LO) // 4, 2)
             old = self.seed_en[number] >> (32 * half) & 0xFFFFFFFF
@@ -585,6 +598,7 @@ class AxiCsr:
             REG_COEF_S3:        self.coef[2],
             REG_MBIST_FAIL_MAP: 0,
             REG_CROSSINGS:      self.crossings,
+            REG_QUAL_MIN:       self.qual_min,
         }
         for link in range(N_LINKS):
             values[REG_ERR_CNT1 + 4 * link] = self.err_cnt[link]
@@ -609,6 +623,8 @@ class Crossing:
     stations: dict = None
     seeds: list = None
     candidates: list = None
+    qual_min: int = None
+    below: list = None
     sent: list = None
     removed: list = None
     words: list = None
@@ -640,6 +656,8 @@ class Msp:
         self.phase_moves = 0
         self.moved_pending = False
         self.updates = []
+        self.sorts = {}
+        self.qual_min_held = self.csr.qual_min
 
     def in_flight(self, cycle=None):
         cycle = self.cycle if cycle is None else cycle
@@ -684,6 +702,14 @@ class Msp:
                 self.accepted.append(self.open)
                 self.open = None
 
+        # The sort compares with the QUAL_MIN that the register holds in the
+        # compare cycle. A write made before step(c) takes effect at the edge
+        # that ends cycle c, so it is held from cycle c + 1 on.
+        crossing = self.sorts.pop(cycle, None)
+        if crossing is not None:
+            self.sort_crossing(crossing, self.qual_min_held)
+        self.qual_min_held = self.csr.qual_min
+
         self.apply_updates(cycle)
         self.cycle += 1
         return self.outputs.pop(cycle, IDLE_OUTPUT)
@@ -711,7 +737,12 @@ class Msp:
         crossing.seeds = self.seed_sel.select(stations, self.csr.seed_en)
         crossing.candidates = [unit.run(seed, stations, self.groups[unit.group], self.csr)
                                for unit, seed in zip(self.units, crossing.seeds)]
-        crossing.sent = self.sort.select(crossing.candidates)
+        self.sorts[crossing.start + COMPARE_CYCLE] = crossing
+
+    def sort_crossing(self, crossing, qual_min):
+        crossing.qual_min = qual_min
+        crossing.sent = self.sort.select(crossing.candidates, qual_min)
+        crossing.below = list(self.sort.below)
         crossing.removed = [candidate for round_removed in self.sort.removed
                             for candidate in round_removed]
         crossing.words = [muon_word(candidate) for candidate in crossing.sent]
@@ -720,13 +751,20 @@ class Msp:
             cycle = crossing.start + FIRST_WORD_CYCLE + number
             self.outputs[cycle] = Output(1, int(number == 0), word)
 
+    def settle(self):
+        """Completes what the crossings stepped so far still owe, as once the
+        links have gone quiet and no register changes: their register updates
+        and their sorts, with QUAL_MIN as it now stands."""
+        for cycle in sorted(self.sorts):
+            self.sort_crossing(self.sorts.pop(cycle), self.csr.qual_min)
+        self.apply_updates(float("inf"))
+
     def run(self, lines):
         """Steps a list of pin lines and returns the output of every cycle.
 
-        The register updates of the crossings stepped are all applied at the
-        end, as once the links have gone quiet. A write that must meet one of
-        them at its own edge is made between calls of step().
+        The crossings stepped are settled at the end. A write that must meet
+        one of them at its own edge is made between calls of step().
         """
         outputs = [self.step(pins) for pins in lines]
-        self.apply_updates(float("inf"))
+        self.settle()
         return outputs

@@ -2,14 +2,16 @@
 #  test_model.py  hand-worked checks of the reference model
 # ==============================================================================
 
+import random
 import unittest
 
 from model.msp_model import (
     CHECK_CROSSING, CHECK_HEADER, CHECK_MARKER, CHECK_TRAILER, DECERR,
     NULL_WORD, OKAY, PHASE_MOVED, REG_COEF_S1, REG_COEF_S2, REG_COEF_S3,
     REG_CTRL, REG_ERR_CNT1, REG_ETA_WIN, REG_ID, REG_LINK_ERR, REG_LINK_MASK,
-    REG_SEED_EN_S1_LO, REG_STATUS, SLVERR, Candidate, Msp, SeedSel, Segment,
-    Sort, TrackUnit, momentum_index, muon_word)
+    REG_QUAL_MIN, REG_SEED_EN_S1_LO, REG_STATUS, SLVERR, Candidate, Msp,
+    SeedSel, Segment, Sort, TrackUnit, momentum_index, muon_word,
+    shares_segment, rank_key)
 
 # ------------------------------------------------------------------------------
 #  Frame encoding
@@ -122,6 +124,72 @@ class TestSort(unittest.TestCase):
 
     def test_quality_zero_is_not_sent(self):
         self.assertEqual(Sort().words([candidate(0, 0, 300, {1: 0})]), [NULL_WORD] * 4)
+
+
+def release_words(candidates):
+    """The sort of release 1.0, which knows no QUAL_MIN."""
+    remaining = [item for item in candidates if item.valid]
+    sent = []
+    while len(sent) < 4:
+        if not remaining:
+            sent.append(None)
+            continue
+        best = max(remaining, key=rank_key)
+        sent.append(best)
+        remaining = [item for item in remaining if item is not best and not shares_segment(item, best)]
+    return [muon_word(item) for item in sent]
+
+
+class TestQualMinFilter(unittest.TestCase):
+
+    def abc(self):
+        a = candidate(0, 12, 200, {1: 0, 2: 0, 3: 0}, phi=0xFA, eta=0x32)
+        b = candidate(1, 10, 150, {1: 0, 2: 1, 3: 1}, phi=0xFA, eta=0x32)
+        c = candidate(2, 8, 100, {1: 1, 2: 1, 3: 1}, charge=1, phi=0xFE, eta=0x32)
+        return [c, b, a]
+
+    def test_limits(self):
+        # A 12 removes B 10, and C 8 shares only with the removed B
+        expected = {0: [0x6430FA65, 0x3260FE64, NULL_WORD, NULL_WORD],
+                    1: [0x6430FA65, 0x3260FE64, NULL_WORD, NULL_WORD],
+                    8: [0x6430FA65, 0x3260FE64, NULL_WORD, NULL_WORD],
+                    9: [0x6430FA65, NULL_WORD, NULL_WORD, NULL_WORD],
+                    12: [0x6430FA65, NULL_WORD, NULL_WORD, NULL_WORD],
+                    13: [NULL_WORD] * 4, 15: [NULL_WORD] * 4}
+        for qual_min, words in expected.items():
+            self.assertEqual(Sort().words(self.abc(), qual_min), words, qual_min)
+
+    def test_filtered_candidate_removes_nothing(self):
+        # X (quality 7) shares station 1 segment 0 with Y (6), which it removes
+        # at QUAL_MIN 0. At 8, X takes no part in the rounds, but Y, ranked
+        # below X, has the lower quality and is filtered as well.
+        z = candidate(4, 12, 90, {1: 5, 2: 5})
+        x = candidate(2, 7, 80, {1: 0, 2: 1})
+        y = candidate(3, 6, 300, {1: 0, 2: 2})
+        sort = Sort()
+        self.assertEqual([item and item.unit for item in sort.select([z, x, y], 0)], [4, 2, None, None])
+        self.assertEqual(sort.removed, [[], [y]])
+        self.assertEqual([item and item.unit for item in sort.select([z, x, y], 7)], [4, 2, None, None])
+        self.assertEqual([item and item.unit for item in sort.select([z, x, y], 8)], [4, None, None, None])
+        self.assertEqual(sort.below, [x, y])
+        self.assertEqual(sort.removed, [[]])
+
+    def test_random_sets_against_release(self):
+        # QUAL_MIN 0 and 1 give the release words. A higher limit gives the
+        # same words with those below it replaced by null words, because every
+        # candidate below the limit ranks below every candidate at or above it.
+        rng = random.Random(7)
+        for _ in range(400):
+            candidates = [candidate(unit, rng.randint(0, 15), rng.randint(0, 511),
+                                    {station: rng.randint(0, 2) for station in rng.sample(range(1, 5), 3)},
+                                    charge=rng.randint(0, 1), phi=rng.randint(0, 1023), eta=rng.randint(0, 127))
+                          for unit in range(rng.randint(0, 12))]
+            release = release_words(candidates)
+            self.assertEqual(Sort().words(candidates, 0), release)
+            self.assertEqual(Sort().words(candidates, 1), release)
+            for qual_min in range(2, 16):
+                kept = [word for word in release if word != NULL_WORD and word >> 18 & 0xF >= qual_min]
+                self.assertEqual(Sort().words(candidates, qual_min), kept + [NULL_WORD] * (4 - len(kept)))
 
 
 # ------------------------------------------------------------------------------
@@ -429,7 +497,7 @@ class TestAxiCsr(unittest.TestCase):
 
     def test_registers(self):
         block = Msp()
-        self.assertEqual(block.csr.read(REG_ID), (OKAY, 0x4D53010C))
+        self.assertEqual(block.csr.read(REG_ID), (OKAY, 0x4D53020C))
         self.assertEqual(block.csr.write(REG_ID, 0), SLVERR)
         self.assertEqual(block.csr.write(REG_CTRL, 1), SLVERR)
         self.assertEqual(block.csr.write(REG_CTRL, 0x100), OKAY)
@@ -441,10 +509,29 @@ class TestAxiCsr(unittest.TestCase):
         self.assertEqual(block.csr.coefficient(2, 3), 0)
         self.assertEqual(block.csr.coefficient(2, 1), -0x23)
         self.assertEqual(block.csr.read(REG_SEED_EN_S1_LO + 20), (OKAY, 0xFFFFFFFF))
-        self.assertEqual(block.csr.read(0x2C), (DECERR, 0))
+        self.assertEqual(block.csr.read(0x58), (DECERR, 0))
+        self.assertEqual(block.csr.write(0x5C, 1), DECERR)
         block.csr.link_err = 0x10F0F
         block.csr.write(REG_LINK_ERR, 0x10101, strobe=0x3)
         self.assertEqual(block.csr.link_err, 0x10E0E)
+
+
+    def test_qual_min(self):
+        block = Msp()
+        self.assertEqual(block.csr.read(REG_QUAL_MIN), (OKAY, 0))
+        self.assertEqual(block.csr.write(REG_QUAL_MIN, 0xFFFFFFFF), OKAY)
+        self.assertEqual(block.csr.read(REG_QUAL_MIN), (OKAY, 0xF))
+        self.assertEqual(block.csr.write(REG_QUAL_MIN, 0x000000A5, strobe=0x1), OKAY)
+        self.assertEqual(block.csr.read(REG_QUAL_MIN), (OKAY, 0x5))
+        self.assertEqual(block.csr.write(REG_QUAL_MIN, 0x03030303, strobe=0xE), OKAY)
+        self.assertEqual(block.csr.read(REG_QUAL_MIN), (OKAY, 0x5))
+        self.assertEqual(block.csr.write(REG_QUAL_MIN, 0xFFFFFFF0, strobe=0x0), OKAY)
+        self.assertEqual(block.csr.read(REG_QUAL_MIN), (OKAY, 0x5))
+        self.assertEqual(block.csr.write(REG_QUAL_MIN, 0xFFFFFFF0), OKAY)
+        self.assertEqual(block.csr.read(REG_QUAL_MIN), (OKAY, 0x0))
+        block.csr.write(REG_QUAL_MIN, 0xC)
+        block.csr.reset()
+        self.assertEqual(block.csr.read(REG_QUAL_MIN), (OKAY, 0))
 
 
 class TestWriteAgainstError(unittest.TestCase):
@@ -543,6 +630,38 @@ class TestBlock(unittest.TestCase):
                          [(0, 0, 0), (1, 1, 0x6430FA50), (1, 0, 0x3260FE51),
                           (1, 0, NULL_WORD), (1, 0, NULL_WORD)])
         self.assertEqual(tuple(outputs[29]), (0, 0, 0))
+
+    def test_qual_min_per_crossing(self):
+        # Crossings every 4 cycles from 0, each the two close muons (words A
+        # and C at QUAL_MIN 0, A alone at 9). The crossing that starts in
+        # cycle s is compared at the edge that ends cycle s + 21, so a write
+        # made before step(w) applies to it when w <= s + 20.
+        segments = {1: [segment(10, 40, 0, 1000), segment(9, 40, 32, 1016)],
+                    2: [segment(8, 40, 0, 1000), segment(7, 40, 52, 1042)],
+                    3: [segment(6, 40, 0, 1000), segment(5, 40, 0, 1070)]}
+        lines = Lines(80)
+        for start in range(0, 40, 4):
+            lines.put_crossing(start, start, segments)
+        both = [0x6430FA50, 0x3260FE51, NULL_WORD, NULL_WORD]
+        alone = [0x6430FA50, NULL_WORD, NULL_WORD, NULL_WORD]
+        for first, second in ((0, 9), (9, 0)):
+            for write_cycle in range(24, 34):
+                block = running_block(tables=abc_tables())
+                block.csr.write(REG_QUAL_MIN, first)
+                outputs = []
+                for cycle, pins in enumerate(lines.cycles):
+                    if cycle == write_cycle:
+                        block.csr.write(REG_QUAL_MIN, second)
+                    outputs.append(block.step(pins))
+                self.assertEqual([crossing.start for crossing in block.accepted[:10]], list(range(0, 40, 4)))
+                for crossing in block.accepted[:10]:
+                    want = second if write_cycle <= crossing.start + 20 else first
+                    self.assertEqual(crossing.qual_min, want, (write_cycle, crossing.start))
+                    words = [output.data for output in outputs[crossing.start + 25:crossing.start + 29]]
+                    self.assertEqual(words, alone if want == 9 else both, (write_cycle, crossing.start))
+                # the write in cycle 28 is the last that reaches the crossing of cycle 8
+                switched = [crossing.start for crossing in block.accepted[:10] if crossing.qual_min == second]
+                self.assertEqual(switched[0], 4 * ((write_cycle - 20 + 3) // 4))
 
     def test_idle_after_last_crossing(self):
         lines = Lines(8)

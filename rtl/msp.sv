@@ -270,6 +270,7 @@ module msp
     .rst_n       (rst_core_n),
     .cand        (cand),
     .xing_strobe (cand_strobe[3]),
+    .qual_min    (cfg.qual_min),
     .mu_data     (mu_data),
     .mu_valid    (mu_valid),
     .mu_first    (mu_first)

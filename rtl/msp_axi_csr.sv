@@ -69,11 +69,12 @@ module msp_axi_csr
   localparam int R_COEF       = 6;
   localparam int R_FAIL_MAP   = 9;
   localparam int R_CROSSINGS  = 10;
+  localparam int R_QUAL_MIN   = 11;
   localparam int R_ERR_CNT    = 12;
   localparam int R_SEED_EN    = 16;
   localparam int N_REGS       = 22;
 
-  localparam logic [31:0] ID_VALUE = {16'h4D53, 8'h01, 8'(N_UNITS)};
+  localparam logic [31:0] ID_VALUE = {16'h4D53, 8'h02, 8'(N_UNITS)};
 
   // ==========================================================================
   // AXI front end, clk_axi
@@ -159,7 +160,7 @@ module msp_axi_csr
   end
 
   // The register decode is made here, where the address has time to spare,
-  // and the core only combines it with the access. Word 11 (0x2C) is a hole.
+  // and the core only combines it with the access.
   assign axi_addr = start_write ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
 
   always_ff @(posedge clk_axi) begin
@@ -197,6 +198,7 @@ module msp_axi_csr
   logic              group_region;
   logic              broadcast;
   logic              table_defined;
+  logic              hit_qual_min;
   logic [N_REGS-1:0] hit;
   logic              reg_defined;
   logic              read_only;
@@ -210,7 +212,11 @@ module msp_axi_csr
   assign broadcast     = region == 3'd7;
   assign table_defined = table_sel <= 3'd4;
 
-  assign hit         = {hit_high_q, 1'b0, hit_low_q};
+  // Word 11 is decoded from the held address in the core cycle. A hit flop
+  // of its own would need a sink on a clk_axi leaf, and every leaf of that
+  // tree drives its full fanout.
+  assign hit_qual_min = axi_addr_q == 14'(R_QUAL_MIN);
+  assign hit          = {hit_high_q, hit_qual_min, hit_low_q};
   assign reg_defined = |hit;
   assign read_only   = hit[R_ID] | hit[R_STATUS] | hit[R_FAIL_MAP] | hit[R_CROSSINGS];
 
@@ -367,6 +373,7 @@ module msp_axi_csr
   logic                      [6:0] eta_win1_q;
   logic [2:0]               [23:0] coef_q;
   logic                     [31:0] crossings_q;
+  logic                      [3:0] qual_min_q;
   logic                            crossings_low_full_q;
   logic [3:0]               [15:0] err_cnt_q;
   logic [2:0][1:0]          [31:0] seed_en_q;
@@ -393,6 +400,7 @@ module msp_axi_csr
       crossings_q          <= '0;
       crossings_low_full_q <= 1'b0;
       seed_en_q            <= '1;
+      qual_min_q           <= '0;
     end else begin
       // control
       if (write_en[R_CTRL] && !ctrl_refused) begin
@@ -419,6 +427,9 @@ module msp_axi_csr
       end
       if (write_en[R_ETA_WIN] && axi_wstrb_q[0]) begin
         eta_win0_q <= wdata[6:0];
+      end
+      if (write_en[R_QUAL_MIN] && axi_wstrb_q[0]) begin
+        qual_min_q <= wdata[3:0];
       end
       if (write_en[R_ETA_WIN] && axi_wstrb_q[1]) begin
         eta_win1_q <= wdata[14:8];
@@ -496,6 +507,7 @@ module msp_axi_csr
     end
     reg_value[R_FAIL_MAP]     = 32'(bist_fail_map);
     reg_value[R_CROSSINGS]    = crossings_q;
+    reg_value[R_QUAL_MIN]     = {28'h0, qual_min_q};
     for (int n = 0; n < 4; n++) begin
       reg_value[R_ERR_CNT + n] = {16'h0, err_cnt_q[n]};
     end
@@ -506,11 +518,16 @@ module msp_axi_csr
     end
   end
 
-  // Undefined and table addresses hit nothing, so their read data is 0.
+  // Undefined and table addresses hit nothing, so their read data is 0. The
+  // version byte of ID is selected rather than merged, so that it reads as
+  // the version whatever the other hit bits hold.
   always_comb begin
     reg_rdata = '0;
     for (int i = 0; i < N_REGS; i++) begin
       reg_rdata = reg_rdata | (reg_value[i] & {32{hit[i]}});
+    end
+    if (hit[R_ID]) begin
+      reg_rdata[15:8] = ID_VALUE[15:8];
     end
   end
 
@@ -554,6 +571,7 @@ module msp_axi_csr
     cfg.eta_win1  = eta_win1_q;
     cfg.eta_win0  = eta_win0_q;
     cfg.link_mask = link_mask_q;
+    cfg.qual_min  = qual_min_q;
   end
 
 endmodule

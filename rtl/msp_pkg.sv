@@ -54,6 +54,7 @@ package msp_pkg;
     logic [6:0]           eta_win0;
     logic [2:0][63:0]     seed_en;
     logic [3:0]           link_mask;
+    logic [3:0]           qual_min;
   } config_t;
 
   // table access from the register block, core clock

@@ -10,6 +10,7 @@ module msp_sort
   input  logic        rst_n,
   input  candidate_t  cand [N_UNITS],
   input  logic        xing_strobe,
+  input  logic [3:0]  qual_min,
   output logic [31:0] mu_data,
   output logic        mu_valid,
   output logic        mu_first
@@ -72,6 +73,9 @@ module msp_sort
   // Cycle 21: candidate capture
   // ==========================================================================
 
+  // Every candidate of a crossing meets QUAL_MIN here, in one cycle, so a
+  // crossing never sees two values of it.
+
   logic [N-1:0]    valid_q;
   muon_t           muon_q [N];
   logic [3:0][2:0] seg_id_q [N];
@@ -81,7 +85,7 @@ module msp_sort
       valid_q <= '0;
     end else if (xing_strobe) begin
       for (int i = 0; i < N; i++) begin
-        valid_q[i] <= cand[i].valid;
+        valid_q[i] <= cand[i].valid && (cand[i].quality >= qual_min);
       end
     end
   end

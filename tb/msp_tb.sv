@@ -25,6 +25,7 @@ module msp_tb;
   localparam logic [15:0] REG_COEF_S3    = 16'h0020;
   localparam logic [15:0] REG_FAIL_MAP   = 16'h0024;
   localparam logic [15:0] REG_CROSSINGS  = 16'h0028;
+  localparam logic [15:0] REG_QUAL_MIN   = 16'h002C;
   localparam logic [15:0] REG_ERR_CNT1   = 16'h0030;
   localparam logic [15:0] REG_SEED_EN    = 16'h0040;
   localparam logic [15:0] TABLE_BCAST    = 16'hE000;
@@ -44,8 +45,8 @@ module msp_tb;
   localparam logic [1:0] SLVERR = 2'd2;
   localparam logic [1:0] DECERR = 2'd3;
 
-  localparam logic [31:0] ID_VALUE     = {16'h4D53, 8'h01, 8'(UNITS)};
-  localparam logic [31:0] IDCODE_VALUE = 32'h14D5_3001;
+  localparam logic [31:0] ID_VALUE     = {16'h4D53, 8'h02, 8'(UNITS)};
+  localparam logic [31:0] IDCODE_VALUE = 32'h24D5_3001;
   localparam logic [31:0] NULL_WORD    = 32'h0000_0001;
 
   localparam int LATENCY     = 28;

@@ -7,6 +7,10 @@
   // Case files
   // --------------------------------------------------------------------------
 
+  // The bench runs from the project root and reads the cases of the patched
+  // copy that it was built from.
+  localparam string CASE_DIR = "build/qual_min_src/tests/cases/";
+
   localparam int MAX_LINES  = 32768;
   localparam int MAX_EXPECT = 8192;
   localparam int MAX_WRITES = 8192;
@@ -14,11 +18,12 @@
   localparam logic [47:0]  WRITE_END  = 48'hFFFF_FFFF_FFFF;
   localparam logic [191:0] EXPECT_END = {192{1'b1}};
 
-  logic [259:0] stream_mem [MAX_LINES];
-  logic [191:0] expect_mem [MAX_EXPECT];
-  logic [47:0]  config_mem [MAX_WRITES];
-  logic [47:0]  tables_mem [MAX_WRITES];
-  logic [31:0]  info_mem   [16];
+  logic [259:0] stream_mem   [MAX_LINES];
+  logic [191:0] expect_mem   [MAX_EXPECT];
+  logic [191:0] expect_q_mem [MAX_EXPECT];
+  logic [47:0]  config_mem   [MAX_WRITES];
+  logic [47:0]  tables_mem   [MAX_WRITES];
+  logic [31:0]  info_mem     [16];
 
   string       case_name       = "";
   int          stream_length   = 0;
@@ -31,6 +36,8 @@
   logic [31:0] info_crossings  = '0;
   logic [31:0] info_err_cnt [4];
   logic [3:0]  case_link_mask  = '0;
+  bit          qual_case       = 1'b0;
+  logic [3:0]  qual_case_value = '0;
 
   // Table contents as the case loads them, for read-back after MBIST
   logic [31:0] table_image [GROUPS][5][256];
@@ -49,7 +56,7 @@
     string dir;
     int    last_marker;
     case_name = name;
-    dir = {"tests/cases/", name, "/"};
+    dir = {CASE_DIR, name, "/"};
     foreach (info_mem[i])
       info_mem[i] = '1;
     config_mem[0] = WRITE_END;
@@ -78,6 +85,19 @@
       info_err_cnt[n] = info_mem[4 + n];
     info_crossings = info_mem[8];
     phase_moves    = int'(info_mem[10]);
+
+    // second expectation, with QUAL_MIN at the value of info.mem line 11
+    qual_case = 1'b0;
+    if (info_mem[11] != '1) begin
+      if (!file_exists({dir, "expect_q.mem"}) || info_mem[11] > 32'd15) begin
+        fail($sformatf("case %s: QUAL_MIN %0d named in info.mem without its expect_q.mem", name, info_mem[11]));
+        finish_bench();
+      end
+      expect_q_mem[0] = EXPECT_END;
+      $readmemh({dir, "expect_q.mem"}, expect_q_mem);
+      qual_case       = 1'b1;
+      qual_case_value = info_mem[11][3:0];
+    end
 
     if (stream_length <= 0 || stream_length > MAX_LINES || expect_count > MAX_EXPECT - 1 || lead_in < 1) begin
       fail($sformatf("case %s: info.mem out of range (length %0d, lead-in %0d, entries %0d)",
@@ -278,6 +298,86 @@
   endfunction
 
   // --------------------------------------------------------------------------
+  // Minimum quality
+  // --------------------------------------------------------------------------
+
+  // The sort compares QUAL_MIN at the edge QUAL_COMPARE_EDGE edges after the
+  // one that samples beat 0. A write that takes effect at least one edge
+  // before it applies to the crossing.
+  localparam int QUAL_COMPARE_EDGE = 21;
+  localparam int MAX_QUAL_WRITES   = 64;
+
+  localparam int SEEN_NONE     = -1;
+  localparam int SEEN_PLAIN    = 0;
+  localparam int SEEN_FILTERED = 1;
+  localparam int SEEN_EITHER   = 2;
+  localparam int SEEN_NEITHER  = 3;
+
+  bit         qual_sweep       = 1'b0;
+  logic [3:0] qual_low_value   = '0;
+  logic [3:0] qual_start_value = '0;
+  int         qual_writes      = 0;
+  int         qual_write_edge  [MAX_QUAL_WRITES];
+  logic [3:0] qual_write_value [MAX_QUAL_WRITES];
+  int         qual_seen        [MAX_EXPECT];
+  int         qual_neither     = 0;
+
+  // value that the rule gives the crossing whose beat 0 is sampled at the edge
+  function automatic logic [3:0] qual_rule_value(int sample_edge);
+    logic [3:0] value;
+    value = qual_start_value;
+    for (int i = 0; i < qual_writes; i++)
+      if (qual_write_edge[i] <= sample_edge + QUAL_COMPARE_EDGE - 1)
+        value = qual_write_value[i];
+    return value;
+  endfunction
+
+  function automatic string qual_seen_name(int seen);
+    case (seen)
+      SEEN_PLAIN:    return $sformatf("%0d", qual_low_value);
+      SEEN_FILTERED: return $sformatf("%0d", qual_case_value);
+      SEEN_EITHER:   return "any";
+      SEEN_NEITHER:  return "mix";
+      default:       return "-";
+    endcase
+  endfunction
+
+  // The case's two expectations differ in every crossing after the lead-in,
+  // and outside the A/B/C crossings at least two words fall below the limit,
+  // so a crossing that mixed the two values matches neither.
+  function automatic void check_qual_words(int index, int start, logic [3:0][31:0] words);
+    logic [3:0] rule;
+    bit         as_plain;
+    bit         as_filtered;
+
+    rule        = qual_rule_value(stream_base + start + 1);
+    as_plain    = words == expect_mem[index][127:0];
+    as_filtered = words == expect_q_mem[index][127:0];
+    if (as_plain && as_filtered)
+      qual_seen[index] = SEEN_EITHER;
+    else if (as_plain)
+      qual_seen[index] = SEEN_PLAIN;
+    else if (as_filtered)
+      qual_seen[index] = SEEN_FILTERED;
+    else
+      qual_seen[index] = SEEN_NEITHER;
+
+    if (expect_q_mem[index][191:160] != expect_mem[index][191:160]) begin
+      fail($sformatf("crossing %0d: expect.mem and expect_q.mem disagree on its start", index));
+    end else if (rule > 4'd1 && rule != qual_case_value) begin
+      fail($sformatf("crossing %0d (stream cycle %0d): the case has no words for QUAL_MIN %0d",
+                     index, start, rule));
+    end else if (qual_seen[index] == SEEN_NEITHER) begin
+      qual_neither++;
+      fail($sformatf("crossing %0d (stream cycle %0d): words %08h %08h %08h %08h match neither QUAL_MIN 0 nor %0d, the rule gives %0d",
+                     index, start, words[0], words[1], words[2], words[3], qual_case_value, rule));
+    end else if ((rule <= 4'd1) ? !as_plain : !as_filtered) begin
+      fail($sformatf("crossing %0d (stream cycle %0d) used QUAL_MIN %s, the rule gives %0d",
+                     index, start, qual_seen_name(qual_seen[index]), rule));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Muon checker
   // --------------------------------------------------------------------------
 
@@ -408,10 +508,13 @@
           record_latency(first_cycle, stream_base + start);
           if (entry[144] && expect_next > expect_skipped)
             session_split(first_cycle);
-          for (int k = 0; k < 4; k++)
-            if (words[k] != entry[32 * k +: 32])
-              fail($sformatf("crossing %0d (stream cycle %0d) word %0d: got %08h expected %08h",
-                             expect_next, start, k, words[k], entry[32 * k +: 32]));
+          if (qual_sweep)
+            check_qual_words(expect_next, start, words);
+          else
+            for (int k = 0; k < 4; k++)
+              if (words[k] != entry[32 * k +: 32])
+                fail($sformatf("crossing %0d (stream cycle %0d) word %0d: got %08h expected %08h",
+                               expect_next, start, k, words[k], entry[32 * k +: 32]));
           expect_next++;
         end else begin
           start = first_cycle - 25 - stream_base - leadout_offset;

@@ -238,6 +238,8 @@ class Scenario:
         self.block = None
         self.checks = []
         self.notes = []
+        self.alt_qual_min = None
+        self.alt_block = None
 
     def configure(self, coefficients=None, eta_win=0x0402, link_mask=0, seed_enable=None):
         coefficients = coefficients or lever_coefficients()
@@ -303,10 +305,10 @@ def apply_fault(frame, action, arguments):
         raise ValueError(action)
 
 
-def simulate(config, tables, stream):
+def simulate(config, tables, stream, qual_min=0):
     # The block's phase counter is at an unknown phase when line 0 arrives.
     block = model.Msp(initial_phase=1)
-    for address, data in config + tables:
+    for address, data in config + tables + [(model.REG_QUAL_MIN, qual_min)]:
         if block.csr.write(address, data) != model.OKAY:
             raise model.ModelError("write %04X refused" % address)
     block.csr.write(model.REG_CTRL, 0x100)
@@ -628,12 +630,12 @@ def abc_content(rng, variant):
 ABC_WORDS = [0x6430FA50, 0x3260FE51, model.NULL_WORD, model.NULL_WORD]
 
 
-def abc_tables(rng):
+def abc_tables(rng, momentum=None):
     windows = standard_windows()
     windows[66] |= 1 << 31
     windows[130] |= 1 << 31
     windows[74] = (windows[74] & ~(0x3FF << 10)) | 24 << 10
-    momentum = standard_momentum(rng)
+    momentum = momentum or standard_momentum(rng)
     momentum[0][0] = (momentum[0][0] & 0xFFFF0000) | entry_word(200, 0, 12)
     momentum[0][24] = (momentum[0][24] & 0x0000FFFF) | entry_word(100, 1, 8) << 16
     momentum[0][40] = (momentum[0][40] & 0x0000FFFF) | entry_word(150, 0, 10) << 16
@@ -885,8 +887,113 @@ def mbist():
     return ordinary("mbist", 1011, 32, first_crossing=0x0F0)
 
 
+# ------------------------------------------------------------------------------
+#  Minimum quality
+# ------------------------------------------------------------------------------
+
+# The case's second expectation holds the words with QUAL_MIN at this value.
+QUAL_MIN_ALT = 9
+
+
+# Qualities of the momentum entries, gathered about the limit so that words of
+# quality 8 and 9 come out often.
+SPREAD_QUALITIES = (0, 2, 4, 6, 7, 8, 8, 8, 9, 9, 9, 10, 11, 13, 15)
+
+
+def spread_momentum(rng):
+    def entry():
+        return entry_word(rng.randint(1, 511), rng.randint(0, 1), rng.choice(SPREAD_QUALITIES), rng.randint(0, 3))
+    return [[entry() | entry() << 16 for _ in range(model.TABLE_WORDS)] for _ in range(4)]
+
+
+def crossing_candidates(block, content):
+    stations = {}
+    for station in range(1, 5):
+        segments = [model.decode_segment(station, index, word) for index, word in enumerate(content[station])]
+        stations[station] = segments + [None] * (model.N_SEGMENTS - len(segments))
+    seeds = block.seed_sel.select(stations, block.csr.seed_en)
+    return [unit.run(seed, stations, block.groups[unit.group], block.csr)
+            for unit, seed in zip(block.units, seeds)]
+
+
+def filtered_content(rng, block):
+    """Ordinary muons, drawn again until at least two sent words fall below
+    QUAL_MIN_ALT and one stays, so that a crossing that mixed the two values
+    would match neither expectation."""
+    for _ in range(500):
+        muons = [Muon(rng) for _ in range(rng.randint(4, 6))]
+        content = {}
+        for station in range(1, 5):
+            words = [muon.segment(rng, station) for muon in muons if rng.random() < 0.92]
+            words += [noise_segment(rng) for _ in range(rng.choice((0, 1)))]
+            words = words[:6]
+            rng.shuffle(words)
+            content[station] = words
+        sent = model.Sort().select(crossing_candidates(block, content))
+        qualities = [candidate.quality for candidate in sent if candidate is not None]
+        if sum(quality < QUAL_MIN_ALT for quality in qualities) >= 2 and max(qualities) >= QUAL_MIN_ALT:
+            return content
+    raise CaseError("no crossing content found for QUAL_MIN %d" % QUAL_MIN_ALT)
+
+
+def qual_min():
+    scenario = Scenario("qual_min", 1012, first_crossing=0x5A0)
+    scenario.alt_qual_min = QUAL_MIN_ALT
+    scenario.configure()
+    windows, momentum = abc_tables(scenario.rng, spread_momentum(scenario.rng))
+    scenario.broadcast_tables(windows, momentum)
+
+    loaded = simulate(scenario.config, scenario.tables, [])
+    abc_slots = []
+    for number in range(112):
+        if number % 14 == 6:
+            abc_slots.append(scenario.add(abc_content(scenario.rng, 0)))
+        else:
+            scenario.add(filtered_content(scenario.rng, loaded))
+
+    def check(scenario):
+        low = QUAL_MIN_ALT - 1
+        at_limit = below_limit = shared = 0
+        crossings = scenario.real()
+        alternatives = [crossing for crossing in scenario.alt_block.accepted if crossing.start >= 4 * LEAD_IN]
+        for number, (crossing, alternative) in enumerate(zip(crossings, alternatives)):
+            require(crossing.start == alternative.start, "crossing %d starts differ" % number)
+            require(alternative.qual_min == QUAL_MIN_ALT, "crossing %d compared with %s"
+                    % (number, alternative.qual_min))
+            require(crossing.words != alternative.words, "crossing %d: QUAL_MIN changes no word" % number)
+
+            # Every candidate below the limit ranks below every one above it,
+            # so the words at the limit are those of QUAL_MIN 0 with the low
+            # words cut from the tail.
+            kept = [word for word in crossing.words
+                    if word != model.NULL_WORD and model.bits(word, 21, 18) >= QUAL_MIN_ALT]
+            require(alternative.words == kept + [model.NULL_WORD] * (4 - len(kept)),
+                    "crossing %d: words at QUAL_MIN %d are not the kept words" % (number, QUAL_MIN_ALT))
+
+            qualities = [candidate.quality for candidate in crossing.sent if candidate is not None]
+            if number in abc_slots:
+                require(crossing.words == ABC_WORDS, "A/B/C words %s" % crossing.words)
+            else:
+                require(sum(quality < QUAL_MIN_ALT for quality in qualities) >= 2,
+                        "crossing %d filters fewer than two words" % number)
+            at_limit += QUAL_MIN_ALT in qualities
+            below_limit += low in qualities
+            shared += any(model.shares_segment(below, other)
+                          for below in alternative.below for other in alternative.candidates
+                          if other is not below and other.valid)
+        require(len(alternatives) == len(crossings), "the two expectations hold different crossings")
+        require(at_limit >= len(crossings) // 5 and below_limit >= len(crossings) // 5,
+                "quality %d sent in %d and %d in %d crossings" % (QUAL_MIN_ALT, at_limit, low, below_limit))
+        scenario.notes.append("QUAL_MIN %d: quality %d sent in %d and %d in %d of %d crossings, "
+                              "a filtered candidate shares a segment in %d, A/B/C %s"
+                              % (QUAL_MIN_ALT, QUAL_MIN_ALT, at_limit, low, below_limit, len(crossings),
+                                 shared, abc_slots))
+    scenario.checks.append(check)
+    return scenario
+
+
 SCENARIOS = (workload, virus, back2back, link_errors, occupancy, seed_map,
-             run_clear, realign, resets, axi, mbist)
+             run_clear, realign, resets, axi, mbist, qual_min)
 
 # ------------------------------------------------------------------------------
 #  Statistics and checks
@@ -936,18 +1043,24 @@ def file_texts(scenario):
         frames = sum((frame & 1) << link for link, (frame, _) in enumerate(pins))
         stream.append("%X" % frames + "".join("%016X" % pins[link][1] for link in (3, 2, 1, 0)))
 
-    expect = []
-    for crossing in block.accepted:
-        expect.append("%08X%08X" % (crossing.start, crossing.causes)
-                      + "".join("%08X" % word for word in reversed(crossing.words)))
-    expect.append("F" * 48)
-
     info = [len(scenario.stream), LEAD_IN, len(block.accepted), block.csr.link_err]
     info += block.csr.err_cnt + [block.csr.crossings, model.LATENCY, block.phase_moves]
 
-    return {"config.mem": text(config), "tables.mem": text(tables),
-            "stream.mem": text(stream), "expect.mem": text(expect),
-            "info.mem": text(["%08X" % value for value in info])}
+    texts = {"config.mem": text(config), "tables.mem": text(tables),
+             "stream.mem": text(stream), "expect.mem": text(expect_lines(block))}
+    if scenario.alt_qual_min is not None:
+        info.append(scenario.alt_qual_min)
+        texts["expect_q.mem"] = text(expect_lines(scenario.alt_block))
+    texts["info.mem"] = text(["%08X" % value for value in info])
+    return texts
+
+
+def expect_lines(block):
+    lines = []
+    for crossing in block.accepted:
+        lines.append("%08X%08X" % (crossing.start, crossing.causes)
+                     + "".join("%08X" % word for word in reversed(crossing.words)))
+    return lines + ["F" * 48]
 
 
 def read_values(path):
@@ -975,23 +1088,30 @@ def stream_from(path):
     return cycles
 
 
+def check_expect(path, block):
+    expect = read_values(path)
+    require(expect[-1] == (1 << 192) - 1, "%s has no sentinel" % os.path.basename(path))
+    computed = [crossing.start << 160 | crossing.causes << 128
+                | sum(word << (32 * number) for number, word in enumerate(crossing.words))
+                for crossing in block.accepted]
+    require(expect[:-1] == computed, "%s differs from the model" % os.path.basename(path))
+
+
 def check_folder(directory):
-    """Recomputes expect.mem and info.mem from the stimulus files alone."""
+    """Recomputes expect.mem, expect_q.mem and info.mem from the stimulus files alone."""
     config = writes_from(os.path.join(directory, "config.mem"))
     tables = writes_from(os.path.join(directory, "tables.mem"))
     stream = stream_from(os.path.join(directory, "stream.mem"))
     block = simulate(config, tables, stream)
-
-    expect = read_values(os.path.join(directory, "expect.mem"))
-    require(expect[-1] == (1 << 192) - 1, "expect.mem has no sentinel")
-    computed = [crossing.start << 160 | crossing.causes << 128
-                | sum(word << (32 * number) for number, word in enumerate(crossing.words))
-                for crossing in block.accepted]
-    require(expect[:-1] == computed, "expect.mem differs from the model")
+    check_expect(os.path.join(directory, "expect.mem"), block)
 
     info = read_values(os.path.join(directory, "info.mem"))
     computed = [len(stream), LEAD_IN, len(block.accepted), block.csr.link_err]
     computed += block.csr.err_cnt + [block.csr.crossings, model.LATENCY, block.phase_moves]
+    if len(info) > len(computed):
+        computed.append(info[len(computed)])
+        alternative = simulate(config, tables, stream, qual_min=computed[-1])
+        check_expect(os.path.join(directory, "expect_q.mem"), alternative)
     require(info == computed, "info.mem differs from the model")
 
 
@@ -1003,6 +1123,9 @@ def build(factory):
     scenario = factory()
     scenario.build_stream()
     scenario.block = simulate(scenario.config, scenario.tables, scenario.stream)
+    if scenario.alt_qual_min is not None:
+        scenario.alt_block = simulate(scenario.config, scenario.tables, scenario.stream,
+                                      qual_min=scenario.alt_qual_min)
     for check in scenario.checks:
         check(scenario)
     return scenario
