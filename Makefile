@@ -203,6 +203,28 @@ EQUIV_NETLIST ?= $(FLOW_DIR)/final.v
 equiv-final: $(EQUIV_NETLIST)
 	$(call run_layout_equivalence,$(FLOW_DIR)/equiv_final,$(EQUIV_NETLIST),$(RTL_FILES))
 
+# Folding proof of version 2: the RTL of FOLD_COMMIT, where the minimum-quality
+# patches were folded into the sources, is synthesized in a folder of its own
+# and proved equal to release 1.1's patched RTL, which the release's own patch
+# step rebuilds from RELEASE_1_1. Both come from the repository's history, so
+# the proof repeats at any later commit.
+RELEASE_1_1  ?= 1626237
+FOLD_COMMIT  ?= 7a5cae3
+FOLD_DIR     ?= build/equiv_fold
+FOLD_RTL      = $(addprefix $(FOLD_DIR)/folded/,$(RTL_FILES))
+RELEASE_RTL   = $(addprefix $(FOLD_DIR)/release_1_1/build/qual_min_src/,$(RTL_FILES))
+
+.PHONY: equiv-fold
+equiv-fold:
+	rm -rf $(FOLD_DIR) && mkdir -p $(FOLD_DIR)/folded $(FOLD_DIR)/release_1_1
+	git archive $(FOLD_COMMIT) rtl design.json | tar -x -C $(FOLD_DIR)/folded
+	git archive $(RELEASE_1_1) | tar -x -C $(FOLD_DIR)/release_1_1
+	cd $(FOLD_DIR)/release_1_1 && python3 scripts/eco_copy.py --out build/qual_min_src eco/qual_min/*.patch
+	diff -rq $(FOLD_DIR)/folded/rtl $(FOLD_DIR)/release_1_1/build/qual_min_src/rtl \
+	    && echo "folded RTL: same text as release 1.1's patched RTL" || echo "folded RTL: text differs"
+	$(call run_synthesis,$(FOLD_DIR)/synth,$(FLOW_SDC),$(FOLD_RTL))
+	$(call run_equivalence,$(FOLD_DIR)/equiv,$(FOLD_DIR)/synth/synth.v,$(FOLD_DIR)/synth/synth_stages,$(RELEASE_RTL))
+
 # ------------------------------------------------------------------------------
 #  Scan shift
 # ------------------------------------------------------------------------------
