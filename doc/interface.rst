@@ -75,6 +75,14 @@ SLVERR (2)   a write to a read-only register, a refused RUN or
 DECERR (3)   an address that holds no register or table
 ===========  ========================================================
 
+TAP
+===
+
+With IDCODE in the instruction register, as after Test-Logic-Reset, a data
+register scan reads the IDCODE 0x34D53001. Parts of release 1.1 read
+0x24D53001 and parts of release 2.0 read 0x34D53001, while ``ID`` reads
+0x4D53020C on both.
+
 Collisions
 ==========
 

@@ -584,7 +584,7 @@ BYPASS.
 ======  ==============  ======  ================================================
 Code    Instruction     Length  Data register
 ======  ==============  ======  ================================================
-0b0001  IDCODE          32      0x24D53001 (version 2, part 0x4D53, manufacturer
+0b0001  IDCODE          32      0x34D53001 (version 3, part 0x4D53, manufacturer
                                 field 0 until the chip's identity is assigned)
 0b1000  MBIST_CTRL      5       [0] START, [4:1] GROUP_SELECT
 0b1001  MBIST_STATUS    24      [0] DONE, [1] REFUSED, [2] BUSY,
@@ -818,10 +818,13 @@ The inside figures are the period less the outside budget and the 190 ps
 setup uncertainty. Every crossing between ``tck`` and ``clk`` and every
 asynchronous input is bounded by a maximum delay of 6.25 ns.
 
-RTL freeze
-==========
+RTL freeze and releases
+=======================
 
-The RTL is frozen at the revision that the routed layout of run R5 was
+Freeze
+------
+
+The RTL was frozen at the revision that the routed layout of run R5 was
 built from. The layout runs up to R5 called for no change of the RTL: the
 recovery miss of the core reset was closed by placing the reset
 root at the centre of the core, and the byte offset bits of the AXI
@@ -830,29 +833,55 @@ decoded by design (section Ports). From the freeze on, every RTL
 change needs a reason from a report, a review or a failing test, and is
 recorded with the run that gave it.
 
-One change has been made since the freeze. The pair registers of the track
+The first change after the freeze declares the pair registers of the track
 unit (``pair_match_q``, ``pair_odd_q``, ``pair_below_q``,
-``pair_distance_q``) are declared with a packed inner dimension, because
+``pair_distance_q``) with a packed inner dimension, because
 the sign-off's reading of the RTL and synthesis named the elements of the
 unpacked inner dimension in opposite orders, and its comparison with the
 RTL then paired mirrored registers. The logic is unchanged. The report and
 the runs that followed are recorded under run R10.
 
-Version 2 adds the register ``QUAL_MIN`` and raises the version in ``ID`` and
-in the TAP's IDCODE. It is a late change, made as an ECO on the routed
-layout of release 1.0's IR ECO, so that the integrated layout keeps its
-cells, places and clock tree. The released RTL stays as it is, and version
-2 is the released RTL with the ECO's patch applied. The ``QUAL_MIN``
-flops are registers of the CSR, word 11 is decoded from the held address in
-the core cycle, and the compare sits at the sort's candidate registers, where
-every candidate of a crossing is registered in one cycle.
+Releases
+--------
+
+The releases of the block are given in the following table.
+
+=======  ==============  ==============  ==============================================
+Release  ``ID``          IDCODE          Layouts
+=======  ==============  ==============  ==============================================
+1.0      0x4D53010C      0x14D53001      frozen layout R17 and its IR ECO E1
+1.1      0x4D53020C      0x24D53001      R17, E1 and the minimum-quality ECO E2 on E1
+2.0      0x4D53020C      0x34D53001      one base layout built from the RTL
+=======  ==============  ==============  ==============================================
+
+Version 2 adds the register ``QUAL_MIN`` and raises the version byte of
+``ID`` to 2. Release 1.1 made it as an ECO on the routed layout of the IR
+ECO, so that the integrated layout kept its cells, places and clock tree,
+and left the released RTL as it was, with version 2 as a patch applied to a
+copy. From release 2.0 the RTL holds version 2 itself. The layout is built
+anew from it as one base layout in the chip frame of release 1.1, so the
+outline, the pins, the pin order and the ten supply taps are unchanged.
+R17, E1 and E2 are no longer built from these sources. Each is rebuilt from
+the commit of its release, which the README names.
+
+The version field of the IDCODE (bits 31:28) is 3 from release 2.0 and 2 in
+release 1.1, so that a tester can tell a 2.0 part from a 1.1 part. ``ID``
+reads 0x4D53020C in both, because software sees the same function.
+
+Two parts of the RTL keep the form that the ECO gave them. Word 11
+(``QUAL_MIN``) is decoded from the held AXI address in the core cycle,
+whereas the other registers are decoded into hit flops on ``clk_axi``. The
+version byte of ``ID`` is selected into the read data rather than merged
+with the other registers' values. Both forms were proved by the equivalence
+checker and swept by the testbench as released in 1.1, and the testbench's
+sweeps and the equivalence proofs cover them in this form. Their paths have
+slack, so a rewrite would gain nothing.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views that the chip takes from the frozen routed
-layout into ``build/flow/handoff/``, and those of its IR ECO into
-``build/ir_eco/handoff/``, each with a list of their SHA-256 checksums. They
+``make handoff`` writes the views that the chip takes from the base layout
+into ``build/flow/handoff/``, with a list of their SHA-256 checksums. They
 are listed in the following table.
 
 ==========================================  ==================================================
@@ -867,15 +896,15 @@ File                                        Content
 ``msp_fast.spef``
 ``msp_func.sdc``, ``msp_shift.sdc``,        constraints of each mode as the block is timed
 ``msp_mbist.sdc``
-``msp_virus_activity.tcl``                  the power virus's activity of every net and pin,
-                                            from the netlist run of the frozen layout (frozen
-                                            folder only)
 ``SHA256SUMS``                              checksums of the files above
 ==========================================  ==================================================
+
+The power virus's activity is not part of the 2.0 views. Releases 1.0 and
+1.1 handed it over with the frozen layout's views, from the netlist run of
+that layout's IR before-run, which release 2.0 does not make.
 
 Each timing view is written in a session with only its own corner loaded,
 because with several corners loaded the fast view takes the slow corner's
 clock-to-output. Each mode's constraints are written in a session of their
 own, so that the constraints of two modes never add up. The inputs are given
 ideal drivers for the views, so that the chip counts its own drivers once.
-

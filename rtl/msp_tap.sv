@@ -42,7 +42,7 @@ module msp_tap (
   localparam logic [3:0]  IR_MBIST_CTRL   = 4'b1000;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
-  localparam logic [31:0] IDCODE          = 32'h24D5_3001;
+  localparam logic [31:0] IDCODE          = 32'h34D5_3001;
 
   tap_state_t  state_q;
   tap_state_t  state_next;

@@ -46,7 +46,7 @@ module msp_tb;
   localparam logic [1:0] DECERR = 2'd3;
 
   localparam logic [31:0] ID_VALUE     = {16'h4D53, 8'h02, 8'(UNITS)};
-  localparam logic [31:0] IDCODE_VALUE = 32'h24D5_3001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h34D5_3001;
   localparam logic [31:0] NULL_WORD    = 32'h0000_0001;
 
   localparam int LATENCY     = 28;
