@@ -9,7 +9,7 @@
 
   // The bench runs from the project root and reads the cases of the patched
   // copy that it was built from.
-  localparam string CASE_DIR = "build/qual_min_src/tests/cases/";
+  localparam string CASE_DIR = "tests/cases/";
 
   localparam int MAX_LINES  = 32768;
   localparam int MAX_EXPECT = 8192;
