@@ -233,3 +233,200 @@ equivalence checker's proof of the ECO's netlist against the patched RTL
      - The freeze section records version 2 and how it is built, and the
        compare is described at the sort.
      - The patched specification.
+
+Base layout of release 2.0
+==========================
+
+Release 2.0 builds one base layout from the RTL in the frame of release 1.1
+(outline, pins, pin order and the ten TopMetal2 taps kept). Compared with
+release 1.0's layout R17, its plan adds a designed power grid (second
+TopMetal1 straps, edge straps and widened TopMetal2), a tie cell for every
+tied input before global placement, clusters of spare cells, and a bound of
+zero global route overflow before detailed routing. The plan was reviewed
+from the specification's Floorplan, Power grid, DFT, Resets, Clocks and TAP
+and MBIST sections, the flow and constraint scripts, the sign-off settings
+and the own checks. Figures come from R17 and from the trial layout of the
+plan in the flow folder (``build/flow``), which reached detailed placement
+and kept no clock tree database. The findings are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BL-1
+     - Spare cells break the tie bounds that the final stage checks. Each
+       cluster ties the inputs of its ``sg13g2_buf_4`` and ``sg13g2_inv_1``,
+       which the check counts as buffered, and its tie cells stand at the
+       east end of a row of cells 40 to 57 um long. In the trial all 273
+       spare tie nets are over the bounds: 182 hold a buffer or inverter
+       input and 130 reach farther than 20 um, up to 59.3 um
+       (``spare_tap88_tie0_net``). The pending check then fails on
+       ``routed_ties``.
+     - high
+     - Done. Each tie of a cluster stands before the cells that it ties,
+       at most eight pins, and each cluster has a tie-high left open. The
+       final check lets the inputs of spare buffers and inverters and an
+       open spare tie pass.
+     - Tie report of the final stage: 0 over the bounds in run B5
+       (farthest pin 33.93 um). The check failed on B0 with 9 tie nets
+       over the bounds, the reset root's at 1,705.76 um.
+   * - BL-2
+     - The tied SRAM inputs cannot meet the 20 um bound. At the start of
+       placement each SRAM has 33 tied pins (``A_DLY`` and 32 bits of
+       ``A_BIST_BM``), 495 in all, on the macro's edge, and the 40 um halo
+       keeps every cell at least 40 um away. R17 put 165 tie cells a group
+       on these pins, all beyond the halo.
+     - high
+     - Done. An SRAM pin may lie 40 um beyond the halo, its tie just
+       beyond the halo beside a run of pins at most 20 um long
+       (specification, Tie cells).
+     - Tie report of the final stage, run B5.
+   * - BL-3
+     - ``repair_tie_fanout -separation 1`` gives each load its own cell. At
+       the start of placement the tie-high net has 14,517 loads (the
+       ``RESET_B`` pins of 14,017 flops without reset, 495 SRAM pins, 5 data
+       pins) and the tie-low net 33, so about 14,550 tie cells are added
+       (105,600 um2, 2.3% of the core). The specification counts 1,200
+       spare cells and says nothing of these. R17 ended with 152,288 cells
+       besides fillers, and the base layout would have about 166,000.
+     - medium
+     - Done. Pins share a tie cell, at most eight within a bin of 24 by
+       11.34 um, so 14,550 tied pins take 6,692 tie cells in B5, and the
+       bound is 40 um.
+     - Tie report and cell counts of the final stage, run B5.
+   * - BL-4
+     - The 32 ``sg13g2_buf_1`` that drive ``scan_out`` from the RTL's tie
+       get their own tie net, kept from repairs, before the chains are
+       stitched. The stitch stage moves each port onto its chain's last
+       flop and cuts only tie outputs, so every buffer is left driving
+       nothing from a kept tie net. The trial's repair removed these
+       buffers, but with the input net kept it may not, and the final check
+       then counts 32 buffered tie nets.
+     - medium
+     - Done. The stitch stage cuts the port's old driver, the buffers
+       behind it and its tie once the port moves to its chain.
+     - Tie report of B5 (no tie net holds a buffer), scan shift of B5.
+   * - BL-5
+     - The second-strap loop of the grid script takes the new east VDD edge
+       strap as a neighbour, so a second VSS strap is drawn at
+       2,678.81 to 2,684.81 um in the 13.5 um gap between that strap
+       (2,672.06 to 2,678.06 um) and the last VSS strap (2,685.56 to
+       2,691.56 um). Both gaps are 0.75 um, under the 1.64 um minimum
+       spacing of TopMetal1, and one is to the other rail. The trial's grid
+       holds it (53 second straps, 27 of them VSS).
+     - high
+     - Done. The second straps are placed between the straps that the grid
+       generator drew, before the edge straps exist, so none lands beside
+       an edge strap.
+     - Grid log of B5 (53 second straps), sign-off DRC of the whole runs.
+   * - BL-6
+     - An edge strap runs on TopMetal1 only between the first and last
+       TopMetal2 straps of its rail (VSS 30.34 to 1,680.50 um, VDD 10.34 to
+       1,660.50 um), but it takes every via stack of its neighbour, which
+       reaches every rail. In the trial five VSS stacks at x = 14.08 um
+       (y = 11.34, 18.90, 26.46, 1,682.10 and 1,689.66 um) and four VDD
+       stacks at x = 2,675.06 um (y = 1,663.20 to 1,685.88 um) end in a
+       TopMetal1 pad of 6.00 x 1.26 um that no strap covers, under the
+       1.64 um minimum width.
+     - high
+     - Done. An edge strap spans the strap whose stacks it copies.
+     - Sign-off DRC of the whole runs.
+   * - BL-7
+     - The pins do not keep release 1.1's places. The pin script places
+       them with ``place_pins`` in the floorplan stage and again after the
+       first global placement, beside the cells. In the trial 408 of the
+       484 ports differ from R17, whose pins release 1.1's layouts keep
+       (none differ), and the order differs on the west, east and south
+       edges.
+     - high
+     - Done. Every pin is placed in the floorplan from a pin plan
+       generated from release 1.1's hand-off abstract and stays fixed, and
+       the second pin placement is gone.
+     - make frame-check against release 1.1's abstract (run F1); a check
+       of the floorplan DEF found all 482 signal pins at their planned
+       place and layer.
+   * - BL-8
+     - The bound of zero overflow fails on the reference itself. R17 ended
+       its incremental global route with 1,370 tracks over the adjusted
+       capacity on 1,283 edges (runs table, R17), and routed without a
+       router violation. The new grid doubles the TopMetal1 taken by
+       straps, from 54 straps (12.1% of the core width) to 109 (24.3%,
+       grid log of the trial), and nothing in the plan lowers congestion.
+     - high
+     - In part. The global route keeps no reserve on TopMetal1, 5% on
+       Metal4 and Metal5 and 5% of Metal2 over the SRAM rows, halos and
+       channels, which hold no cell pin. The middle row's channels are
+       64.32 um wide, and the east edge strap has no stacks beside the
+       middle row. The overflow fell from 3,170 tracks (trial G1) to 33
+       (B5), single tracks spread over the bands and the east zone. It is
+       not zero, and the item stays open.
+     - Route stage summary and pending check of B5; signoff/pending lists
+       routed_overflow.
+   * - BL-9
+     - The route stage reads the overflow from the congestion report, which
+       it never removes. A route that ends clean may leave the first
+       route's report or an earlier run's, and one with no report stops the
+       stage. A report whose lines no longer match the pattern gives 0,
+       a silent pass.
+     - medium
+     - Done. The report is deleted before the first global route, and the
+       stage stops when an entry of the report carries no figure.
+     - Route stage of B0 to B5, whose figure equals the router's own count
+       in its log (134 tracks in B0).
+   * - BL-10
+     - The code widens 36 of the 38 TopMetal2 straps, including the south
+       VSS strap (30.34 to 40.34 um, widened to 50.34 um) and the north VDD
+       strap (1,650.50 to 1,660.50 um, widened from 1,640.50 um), which
+       hold taps. The specification says that the four outermost keep
+       their width. The tap boxes and the LEF are unchanged.
+     - low
+     - Done. The specification now says that the two straps at the die
+       edges keep their width and that the taps keep their boxes.
+     - Specification, Power grid.
+   * - BL-11
+     - A cluster holds only ``sg13g2_tielo`` cells. An ECO that needs a
+       constant 1, or a spare flop without reset, must take the cluster's
+       inverter behind a tie, which the tie bounds forbid.
+     - low
+     - Done. Every cluster has a tie-high left open, which the final check
+       passes.
+     - Tie report of B5.
+
+Spare flops in scan shift are clean. Their scan enable and scan input are
+tied low, the stitch stage skips them by name, the trial stitched the same
+32 chains over 15,882 flops, the floorplan check traces chains from
+``scan_in`` only, and the scan shift test works from the chain report with
+``tck`` held. The four-state reset check runs on the RTL, which has no spare
+cells, and in every netlist simulation the tied ``RESET_B`` clears the spare
+flops at time zero while their inputs are constant and their outputs load
+nothing, so no unknown reaches an output. No tied pin needs a value that
+depends on the mode: the ``RESET_B`` of a flop without reset, ``A_DLY`` and
+``A_BIST_BM`` are 1 in every mode by the SRAM wrapper, the clock gates' test
+enables move to ``scan_en`` in the scan stage, and the mode controls are
+ports held by case analysis in the test constraints. The tie cells have no
+timing arc in the slow Liberty, so the flow and sign-off agree once no
+buffer stands behind a tie. The second straps cross the SRAMs on TopMetal1,
+which the SRAM LEF does not obstruct (its obstructions reach Metal4), and
+stay clear of the Metal5 grid's vias, which lie under the first straps. No
+spare cell of the trial lies within 44 um of a macro. The widened and
+extended TopMetal2 straps keep 41.12 um between pairs and stay within their
+own rows. The outline and the ten taps of the trial are those of R17, and
+the hand-off LEF carries the taps' boxes and obstructs every layer over the
+die, so the grid does not change it. On the west and east edges 47 and 6 of
+the frame's pins lie level with a stack of the new edge straps, so their
+Metal3 wires must step aside in the die margin. No rule is broken, and the
+first detailed route shows whether they reach their buffers.
+
+Three cases were not settled, because the trial stopped before the clock
+tree database. The sign-off's equivalence and structure checks were not run
+on a netlist with the 97 spare flops, which have no partner in the RTL, and
+the constant outputs of the spare gates. The trial's tree had 336.7 ps of
+skew on ``clk`` against 270.2 ps in R17, which the spare flops at remote
+grid sites may explain but was not traced. Whether the detail stage removes
+the 32 buffers of BL-4 was not tested.

@@ -652,7 +652,7 @@ Outline
 The core is a rectangle with a 1.6:1 aspect, its long axis west to east,
 sized so that the cells placed at the start of placement (scan flops in,
 before the clock tree and repair) and the macros fill 62% of it. The outline
-was sized on run P3 and is frozen with the RTL, on the area measured at the
+was sized on run P3 and frozen with the RTL, on the area measured at the
 freeze (run R5), which it holds at 61.7%. Its derivation is given in the
 following table.
 
@@ -702,7 +702,10 @@ South-west corner   AXI, TAP, MBIST sequencer, clocks and resets
 
 A row of five macros with four 40 um channels is 5 x 416.64 + 4 x 40 =
 2,243.2 um long, which leaves (2,686.56 - 2,243.2) / 2 = 221.7 um for each
-of the west and east zones, 181.7 um of it beside the macros' halos. The
+of the west and east zones, 181.7 um of it beside the macros' halos. Every
+route between the north and south halves crosses the middle row, so from
+release 2.0 its channels are 64.32 um wide. It is then 2,340.5 um long and
+leaves 173.0 um on each side, 133.0 um of it beside the halos. The
 window table sits in the middle of its row. The three rows take
 3 x 118.78 = 356.3 um of the height and their four 40 um halos facing the
 bands take 160 um, so the three bands share 1,678.32 - 356.3 - 160 =
@@ -713,12 +716,105 @@ macros free of logic. The south pins lie outside the span of SRAM row 2.
 Pins
 ----
 
-The station links (260 pins) are placed on the west edge and the muon
+From release 2.0 every pin is fixed from a pin plan generated from the
+hand-off abstract of release 1.1, so its layer, place and order are those of
+the chip's frame. The station links (260 pins) are placed on the west edge and the muon
 output (34 pins) on the east edge. On the south edge, the AXI, clock, reset,
 TAP and test control pins (124 pins) lie west of SRAM row 2's span and the 64
 scan pins east of it. The chains are stitched by location, so their ends may
 sit anywhere. Signals route on
 Metal1 to TopMetal1, and TopMetal2 carries power only.
+
+Tie cells
+---------
+
+Every tied input gets a tie cell near it once the loads have their places,
+and the tie nets are kept from every later repair. Buffers and inverters that
+synthesis or placement put between a tie and its pins are removed, and each
+pin is tied to its value directly. The bounds of a tie net are given in the
+following table.
+
+=================================  ==========================================
+Bound                              Value
+=================================  ==========================================
+Pins on one tie                    at most 8, the library's fanout limit
+Distance from the tie's output     at most 40 um along x plus y, or 40 um
+                                   beyond the 40 um halo for an SRAM pin
+Loads                              no buffer, inverter or delay cell
+=================================  ==========================================
+
+The pins of cells are grouped in bins of 24 by 11.34 um. An SRAM's tied
+pins (``A_DLY`` and ``A_BIST_BM``) are grouped in runs of at most 20 um along
+the macro's pin edge, with the tie just beyond the halo. The flow's timer
+gives a constant pin no slew, while sign-off times it as if it switched, so
+these bounds stand in for a slew limit in the flow, and the final stage
+reports every tie net against them. A tie net of eight pins within 40 um
+carries about 40 fF. In release 1.0 the repairs had strung buffers behind
+shared tie cells, and sign-off read up to 1.68 ns of slew on the pins behind
+them.
+
+Spare cells
+-----------
+
+Spare cells for metal-only ECOs stand in clusters on a grid of 210 um across
+and 200 um upward over the standard-cell area, outside a 44 um keep-out
+round each SRAM. Three more clusters stand inside each of the CSR, the sort
+and the TAP, at the quartiles of the unit's placed cells, because late
+changes of registers, compares and test logic land there. The cells of a
+cluster are given in the following table.
+
+=====================  ======  ===================================================
+Cell                   Count   Use
+=====================  ======  ===================================================
+``sg13g2_sdfrbpq_1``   1       a flop, with its scan mux as a load enable, on
+                               ``clk``
+``sg13g2_mux2_1``      1       a load enable or a select
+``sg13g2_nand2_1``     2       a 2-bit decode or compare, with the NORs
+``sg13g2_nor2_1``      2
+``sg13g2_inv_1``       1       a polarity
+``sg13g2_buf_4``       1       a long net
+``sg13g2_tielo``       3       ties of the inputs, each before the cells that
+                               it ties, at most eight pins each
+``sg13g2_tiehi``       1       left open, for an ECO that needs a 1
+=====================  ======  ===================================================
+
+The clusters in the CSR add a flop on ``clk_axi``, and those in the TAP a
+flop on ``tck``. Every spare flop is a sink of its clock's tree, so that a
+metal-only ECO needs no change of a tree. The inputs are tied low, the reset
+included, so a spare flop holds 0 and its outputs stay open. The spare
+flops are left out of the scan chains, so that an ECO that takes one leaves
+the 32 chains, their lengths and the tester's patterns as they are. A spare
+flop that an ECO takes is therefore not scan-tested. Every spare cell's name
+begins with ``spare_``, followed by the cluster (``grid``, ``csr``, ``sort``
+or ``tap`` and a number) and its role. The spares may add at most 1,200
+cells, about 1% of the synthesized 121,608.
+
+Global route
+------------
+
+The global route must end without overflow against the adjusted capacity of
+every layer before detailed routing starts. The route stage writes the
+overflow into its summary, and the pending check fails on any. Every route
+between the north and south halves of the core crosses the middle SRAM row,
+through its four channels, the zones beside it or TopMetal1 over its
+macros, and release 1.0's overflow lay there. The reserves that the global
+route keeps on each layer follow the pin access, as given in the following
+table.
+
+==========  ========  ================================================
+Layer       Reserve   Reason
+==========  ========  ================================================
+Metal2      30%       pin access of every cell row; 5% over the SRAM
+                      rows, their halos and channels, which hold no
+                      cell pin
+Metal3      20%       pin access of every cell row
+Metal4      5%        vias of the wires that pass to the layers above
+Metal5      5%        vias of the wires that pass to the layers above
+TopMetal1   0%        no pin; the straps are obstructions of their own
+==========  ========  ================================================
+
+The east edge strap carries no via stacks within 80 um of the middle row,
+where the east zone carries crossing routes.
 
 Power grid
 ==========
@@ -728,11 +824,51 @@ Structure
 
 Metal1 carries the follow-pin rails, TopMetal1 the vertical straps and
 TopMetal2 the horizontal straps. Metal5 straps cross each SRAM's Metal4
-supply pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on VSS). Five VDD and
-five VSS taps sit on TopMetal2 at x = W/10, 3W/10, 5W/10, 7W/10 and 9W/10 of
-the die width W. The north edge carries VDD, VSS, VDD, VSS, VDD and the south
-edge VSS, VDD, VSS, VDD, VSS, and these points are the sign-off sources. On
-the die of 2,706.72 x 1,701.00 um they lie as in the following table.
+supply pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on VSS). The grid of
+release 2.0 is built with the straps that release 1.0's IR ECO added, and
+reaches the cells at both ends of the rows. Its parts are given in the
+following table.
+
+=====================================  ==============================================
+Part                                   Layout
+=====================================  ==============================================
+Rails                                  Metal1, 0.44 um, on every row edge
+First TopMetal1 straps                 6 um wide, VDD and VSS alternating every
+                                       50.16 um (100.32 um a rail), with via
+                                       stacks down to every rail they cross
+Second TopMetal1 straps                6 um wide, one more a rail in every pitch,
+                                       in the gap beside the rail's next strap
+                                       to the east, with TopVia2 arrays to the
+                                       rail's TopMetal2 straps and no stacks
+Edge straps                            a VSS strap along the west core edge and a
+                                       VDD strap inside the east VSS strap, 6 um
+                                       wide, with via stacks down to the rails
+TopMetal2 straps                       19 pairs of VDD and VSS, 10 um wide at a
+                                       10 um gap, each drawn to its rail's
+                                       outermost TopMetal1 strap at both ends
+Wide TopMetal2                         every strap but the VDD strap at the south
+                                       edge and the VSS strap at the north edge
+                                       is doubled to 20 um on the side away from
+                                       its partner, with a TopVia2 array on each
+                                       TopMetal1 strap of its rail
+SRAM grid                              Metal5 straps, 2 um wide at a 12 um pitch,
+                                       over each macro, joined to TopMetal1
+=====================================  ==============================================
+
+The second straps carry no stacks, because a stack closes the Metal2 to
+Metal5 tracks under the strap at every rail, and in release 1.0's IR ECO the
+stacks carried about 3% of the drop. The straps of release 1.0 had ended
+with the outermost strap of each rail, so the VSS rails of the west pin
+buffers ran about 70 um to their first stack, and that was the worst VSS
+pin of the IR ECO. TopMetal2 carries no signal. The two straps at the die edges keep their
+width, since their second half would leave the core. The taps keep their
+boxes on the original halves of the four outermost straps.
+
+Five VDD and five VSS taps sit on TopMetal2 at x = W/10, 3W/10, 5W/10, 7W/10
+and 9W/10 of the die width W. The north edge carries VDD, VSS, VDD, VSS, VDD
+and the south edge VSS, VDD, VSS, VDD, VSS, and these points are the
+sign-off sources. On the die of 2,706.72 x 1,701.00 um they lie as in the
+following table, unchanged since release 1.0.
 
 ====  ===========================================  ===========================================
 Net   North edge (x, y in um)                      South edge (x, y in um)
@@ -747,9 +883,10 @@ IR budget
 ---------
 
 The static drop must stay within 2% of 1.2 V (24 mV) on each rail at the
-workload's power. The IR ECO has the same 2% limit at 1.25 times the power
-virus's power, which equals 1.6% (19.2 mV) at the virus power, because static
-drop scales with current. The budget is shared along the path from a tap to
+workload's power, and within 2% at 1.25 times the power virus's power, which
+equals 1.6% (19.2 mV) at the virus power, because static drop scales with
+current. Release 2.0 sets itself 0.84% a rail at the virus power, the goal
+that release 1.0's IR ECO met, with no ECO on the base layout. The budget is shared along the path from a tap to
 the farthest cell as in the following table. The figures are estimates to be
 replaced by the measured drop.
 

@@ -37,6 +37,39 @@ estimate_parasitics -placement
 report_clock_skew -digits 3 > $report_dir/cts_skew.rpt
 
 # ------------------------------------------------------------------------------
+#  SRAM read registers
+# ------------------------------------------------------------------------------
+
+# The read data leaves the macro within 0.8 ns of the period at the slow
+# corner, so a read register whose clock comes before its macro's loses that
+# lead from the little margin that the path has: in run B1 the tree clocked
+# the registers of g_group[1].u_sram1 0.22 ns before the macro, and the path
+# missed by 0.047 ns. The registers of each leaf whose clock leads the
+# macro's by over 0.05 ns get a clock buffer of their own, which delays them
+# by about its own delay. Their paths onward have the slack to spare.
+set read_lead_bound 0.05
+set read_buffers 0
+foreach macro [get_cells -filter "ref_name == $sram_cell"] {
+    set macro_name [get_full_name $macro]
+    set wrapper [string range $macro_name 0 [expr {[string last . $macro_name] - 1}]]
+    set macro_clock [get_property [get_pins $macro_name/A_CLK] arrival_max_rise]
+    set leaves {}
+    foreach register [get_cells -quiet "$wrapper.dout_q*"] {
+        set clock_pin [get_pins [get_full_name $register]/CLK]
+        set lead [expr {$macro_clock - [get_property $clock_pin arrival_min_rise]}]
+        if {$lead > $read_lead_bound} {
+            dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+        }
+    }
+    dict for {net pins} $leaves {
+        insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_2 -buffer_name read_clock -net_name read_clock_net
+        incr read_buffers
+    }
+}
+puts "SRAM read registers: $read_buffers clock buffers for registers clocked ahead of their macro"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 #  Repair
 # ------------------------------------------------------------------------------
 
@@ -46,6 +79,9 @@ repair_timing -setup
 # Hold into the SRAMs is up to 0.9 ns at the slow corner, and the macro views
 # leave no room for wire on their inputs, so hold is padded by 0.1 ns.
 repair_timing -hold -hold_margin 0.1
+
+source [file join [file dirname [info script]] ties.tcl]
+tie_far_pins 35.0 40.0
 
 detailed_placement
 check_placement

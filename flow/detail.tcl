@@ -140,6 +140,10 @@ repair_design
 # that meets its period.
 repair_timing -setup
 
+# Tied pins that the moves above took away from their ties
+source [file join [file dirname [info script]] ties.tcl]
+tie_far_pins 35.0 40.0
+
 detailed_placement
 check_placement
 

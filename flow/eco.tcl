@@ -13,6 +13,7 @@ file mkdir $report_dir
 source [file join [file dirname [info script]] layers.tcl]
 
 source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 
 proc timing_summary {file} {
     report_wns -digits 3                > $file
@@ -68,82 +69,12 @@ foreach bterm [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------------------
-#  Tie cells
+#  Fillers
 # ------------------------------------------------------------------------------
 
-# A tie cell that feeds pins far apart, such as the tied BIST byte masks of an
-# SRAM, gives them slews over the macro's limit. Each load gets a tie cell
-# beside it. The fillers give way first, and come back after the repairs.
+# The fillers give way to the repairs and come back after them. The tie nets
+# got a tie cell of their own before placement and are kept from the repairs.
 remove_fillers
-global_route -start_incremental
-
-# The earlier repairs buffer the tie nets like any other, so the tied SRAM
-# inputs (A_BIST_BM, A_DLY) sit behind chains of inverters. The flow's timer
-# gives a cell whose input is constant no slew, while sign-off times it as if
-# it switched: on R9 it read 0.498 ns at A_BIST_BM[10] of
-# g_group[1].u_group.u_sram3 where the flow read 0.058 ns. Each SRAM input that
-# such a chain ties is moved back onto a tie net of its value, and drivers left
-# without loads go.
-set tie_nets {}
-foreach {value master} {1 sg13g2_tiehi 0 sg13g2_tielo} {
-    foreach tie [get_cells -quiet -filter "ref_name == $master"] {
-        set net [$block findNet [get_full_name [get_nets -of_objects \
-            [get_pins -of_objects $tie -filter "direction == output"]]]]
-        if {$net ne "NULL"} {
-            dict set tie_nets $value $net
-            break
-        }
-    }
-}
-set emptied {}
-foreach inst [get_cells -filter "ref_name == $sram_cell"] {
-    foreach iterm [[$block findInst [get_full_name $inst]] getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-        set driver [[$net getFirstOutput] getInst]
-        set inverted 0
-        while {[regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
-            set inverted [expr {$inverted ^ ($kind eq "inv")}]
-            set input_net [[$driver findITerm A] getNet]
-            if {$input_net eq "NULL" || [$input_net getFirstOutput] eq "NULL"} break
-            set driver [[$input_net getFirstOutput] getInst]
-        }
-        if {$driver eq [[$net getFirstOutput] getInst]} continue
-        switch -- [[$driver getMaster] getName] {
-            sg13g2_tiehi { set value [expr {1 ^ $inverted}] }
-            sg13g2_tielo { set value [expr {0 ^ $inverted}] }
-            default      { continue }
-        }
-        if {![dict exists $tie_nets $value]} {
-            error "no tie cell of value $value for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        $iterm disconnect
-        $iterm connect [dict get $tie_nets $value]
-        lappend emptied [$net getName]
-    }
-}
-set moved [llength $emptied]
-set removed 0
-while {[llength $emptied]} {
-    set net [$block findNet [lindex $emptied 0]]
-    set emptied [lrange $emptied 1 end]
-    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
-    set driver [[lindex [$net getITerms] 0] getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} continue
-    set input_net [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    if {$input_net ne "NULL"} {
-        lappend emptied [$input_net getName]
-    }
-    incr removed
-}
-puts "tied SRAM inputs: $moved moved onto tie nets, $removed drivers removed"
-
-repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
-detailed_placement
-global_route -end_incremental
 
 # ------------------------------------------------------------------------------
 #  SRAM input slews
@@ -198,6 +129,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_timing -setup -setup_margin $repair_margin
     repair_timing -hold -hold_margin $repair_margin
     repair_design -slew_margin 10 -cap_margin 10
+    tie_far_pins 35.0 40.0
     detailed_placement
     global_route -end_incremental
 

@@ -52,8 +52,19 @@ set table_order  {1 2 0 3 4}
 set sram_channel [snap_up 40.0 0.0 $site_width]
 set sram_halo    40.0
 
+# Every route between the north and south halves crosses the middle row,
+# through its channels, the zones beside it or TopMetal1 over its macros. Its
+# channels are 64 um wide, at the cost of the zones beside it, because the
+# channels hold no cell and the global route overflowed there with 40 um.
+set middle_channel [snap_up 64.0 0.0 $site_width]
+set row_channel [dict create 0 $sram_channel 1 $middle_channel 2 $sram_channel]
+set row_start {}
+foreach group {0 1 2} {
+    set span [expr {5 * $sram_width + 4 * [dict get $row_channel $group]}]
+    dict set row_start $group [snap_down [expr {$core_x0 + ($core_width - $span) / 2}] $core_x0 $site_width]
+}
 set row_span [expr {5 * $sram_width + 4 * $sram_channel}]
-set row_x0   [snap_down [expr {$core_x0 + ($core_width - $row_span) / 2}] $core_x0 $site_width]
+set row_x0   [dict get $row_start 0]
 set row_x1   [expr {$row_x0 + $row_span}]
 
 # Three bands share the height that rows and halos leave. Bands 0 and 1 lie
@@ -68,22 +79,23 @@ set row_y [dict create \
     2 $core_y0]
 set row_orientation [dict create 0 R0 1 MX 2 MX]
 
-puts [format "SRAM rows: span %.2f um from x %.2f, bands %.2f um, channels %.2f um" \
-    $row_span $row_x0 $band_height $sram_channel]
+puts [format "SRAM rows: span %.2f um from x %.2f, bands %.2f um, channels %.2f um, %.2f um in the middle row" \
+    $row_span $row_x0 $band_height $sram_channel $middle_channel]
 
 # ------------------------------------------------------------------------------
 #  Placement
 # ------------------------------------------------------------------------------
 
 foreach group $groups {
-    set x $row_x0
+    set x [dict get $row_start $group]
+    set channel [dict get $row_channel $group]
     set y [dict get $row_y $group]
     set orientation [dict get $row_orientation $group]
     foreach table $table_order {
         set inst [dict get $srams $group $table]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus LOCKED
-        set x [expr {$x + $sram_width + $sram_channel}]
+        set x [expr {$x + $sram_width + $channel}]
     }
 }
 
@@ -96,9 +108,10 @@ foreach group $groups {
 foreach group $groups {
     set y0 [expr {max($core_y0, [dict get $row_y $group] - $sram_halo)}]
     set y1 [expr {min($core_y1, [dict get $row_y $group] + $sram_height + $sram_halo)}]
+    set channel [dict get $row_channel $group]
     for {set slot 1} {$slot < 5} {incr slot} {
-        set x1 [expr {$row_x0 + $slot * ($sram_width + $sram_channel)}]
-        set x0 [expr {$x1 - $sram_channel}]
+        set x1 [expr {[dict get $row_start $group] + $slot * ($sram_width + $channel)}]
+        set x0 [expr {$x1 - $channel}]
         create_blockage -region [list $x0 $y0 $x1 $y1] -soft
     }
 }

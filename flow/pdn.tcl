@@ -62,6 +62,211 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 pdngen
 
 # ------------------------------------------------------------------------------
+#  Straps of the power virus
+# ------------------------------------------------------------------------------
+
+# Release 1.0's grid dropped 1.12% at the power virus, two thirds of it on the
+# TopMetal1 straps between the edge taps and the middle of the die and a sixth
+# on the TopVia2 arrays, and its IR ECO (E1) brought that to 0.69% with the
+# straps below. They are built here from the start. Each rail gets a second
+# TopMetal1 strap in every pitch, in the gap beside its own next strap to the
+# east, tied only to the TopMetal2 straps above. Stacks down to the rails are
+# left out, because each would close the Metal2 to Metal5 tracks under the
+# strap at every rail, and they carried about 3% of the drop.
+set tech [$block getTech]
+set top1 [$tech findLayer TopMetal1]
+set top2 [$tech findLayer TopMetal2]
+
+proc net_boxes {net layer kind} {
+    set boxes {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {$kind eq "via"} {
+                if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
+                    lappend boxes $box
+                }
+            } elseif {![$box isVia] && [$box getTechLayer] eq $layer} {
+                if {$kind eq "vertical" ? [$box getDY] > [$box getDX] : [$box getDX] > [$box getDY]} {
+                    lappend boxes $box
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+proc box_centre_x {box} {
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+set straps {}
+set spans  {}
+set rows   {}
+set arrays {}
+set stacks {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    dict set straps $net_name [lsort -integer -unique [lmap box [net_boxes $net $top1 vertical] {box_centre_x $box}]]
+    foreach box [net_boxes $net $top1 vertical] {
+        dict set spans $net_name [box_centre_x $box] [list [$box yMin] [$box yMax]]
+    }
+    dict set rows $net_name [lsort -index 0 -integer [lmap box [net_boxes $net $top2 horizontal] {
+        list [expr {([$box yMin] + [$box yMax]) / 2}] [$box yMin] [$box yMax] [$box xMin] [$box xMax]}]]
+    dict set stacks $net_name {}
+    foreach box [net_boxes $net {} via] {
+        set via [$box getBlockVia]
+        if {[$via getBottomLayer] eq $top1} {
+            dict set arrays $net_name $via
+        } elseif {[$via getTopLayer] ne $top2} {
+            lassign [$box getViaXY] x y
+            dict lappend stacks $net_name [list $via $x $y]
+        }
+    }
+    if {![dict exists $arrays $net_name]} {
+        error "pdn: no TopVia2 array of $net_name to copy"
+    }
+}
+set strap_width [[lindex [net_boxes [$block findNet VDD] $top1 vertical] 0] getDX]
+set strap_half  [expr {$strap_width / 2}]
+set core_x0 [$core xMin]
+set core_x1 [$core xMax]
+set core_y0 [$core yMin]
+set core_y1 [$core yMax]
+
+proc add_strap {net_name x with_stacks {from_x {}} {stack_gap {}}} {
+    global block top1 rows arrays stacks strap_half straps spans
+    set net   [$block findNet $net_name]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set net_rows [dict get $rows $net_name]
+    set y0 [lindex $net_rows 0 1]
+    set y1 [lindex $net_rows end 2]
+    # A strap with stacks spans the strap whose stacks it copies.
+    if {$with_stacks} {
+        lassign [dict get $spans $net_name $from_x] y0 y1
+    }
+    odb::dbSBox_create $swire $top1 [expr {$x - $strap_half}] $y0 [expr {$x + $strap_half}] $y1 STRIPE
+    foreach row $net_rows {
+        if {[lindex $row 1] >= $y0 && [lindex $row 2] <= $y1} {
+            odb::dbSBox_create $swire [dict get $arrays $net_name] $x [lindex $row 0] STRIPE
+        }
+    }
+    if {$with_stacks} {
+        foreach stack [dict get $stacks $net_name] {
+            lassign $stack via stack_x y
+            if {$stack_x != $from_x} continue
+            if {[llength $stack_gap] && $y >= [lindex $stack_gap 0] && $y <= [lindex $stack_gap 1]} continue
+            odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+    }
+    dict lappend straps $net_name $x
+}
+
+# The cells at the west and east ends of the rows lay beyond the TopMetal2
+# straps of one rail, which end at that rail's outermost TopMetal1 strap: E1's
+# worst VSS pin was a west pin buffer 70 um of rail from a VSS stack. A VSS
+# strap along the west core edge and a VDD strap inside the east VSS strap
+# get the stacks of their rail's nearest strap, and the TopMetal2 straps of
+# their rail are drawn out to them.
+proc extend_rows {net_name x0 x1} {
+    global block top2 rows
+    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    set extended {}
+    foreach row [dict get $rows $net_name] {
+        lassign $row centre y0 y1 row_x0 row_x1
+        if {$x0 < $row_x0} {
+            odb::dbSBox_create $swire $top2 $x0 $y0 $row_x0 $y1 STRIPE
+            set row_x0 $x0
+        }
+        if {$x1 > $row_x1} {
+            odb::dbSBox_create $swire $top2 $row_x1 $y0 $x1 $y1 STRIPE
+            set row_x1 $x1
+        }
+        lappend extended [list $centre $y0 $y1 $row_x0 $row_x1]
+    }
+    dict set rows $net_name $extended
+}
+
+set pdn_straps [lsort -integer [concat [dict get $straps VDD] [dict get $straps VSS]]]
+set edge_gap  [expr {round(1.0 * $dbu)}]
+set west_x    [expr {$core_x0 + $edge_gap + $strap_half}]
+set west_from [lindex [dict get $straps VSS] 0]
+set east_x    [expr {[lindex [dict get $straps VSS] end] - $strap_width - round(7.5 * $dbu)}]
+set east_from [lindex [dict get $straps VDD] end]
+# The east zone beside the middle SRAM row carries the routes that cross the
+# row, and stacks there would close 12 tracks of Metal2 and Metal4 each, so
+# the east strap has none from 40 um below the row's halo to 40 um above it.
+# The cells there reach the VDD stacks of the strap 37 um to the west.
+set macro_ys {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_ys [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+    }
+}
+set macro_ys [lsort -integer -unique $macro_ys]
+set middle_y0 [lindex $macro_ys 2]
+set middle_y1 [lindex $macro_ys 3]
+set east_gap [list [expr {$middle_y0 - round(80.0 * $dbu)}] [expr {$middle_y1 + round(80.0 * $dbu)}]]
+
+extend_rows VSS [expr {$west_x - $strap_half}] 0
+add_strap VSS $west_x 1 $west_from
+
+extend_rows VDD $core_x1 [expr {$east_x + $strap_half}]
+add_strap VDD $east_x 1 $east_from $east_gap
+puts [format "edge straps: VSS at %.2f um, VDD at %.2f um" [expr {$west_x / $dbu}] [expr {$east_x / $dbu}]]
+
+# Second strap of each rail in every pitch, between the straps of the grid
+set added 0
+foreach net_name {VDD VSS} {
+    set own [dict get $straps $net_name]
+    set net_rows [dict get $rows $net_name]
+    set row_x0 [tcl::mathfunc::max {*}[lmap row $net_rows {lindex $row 3}]]
+    set row_x1 [tcl::mathfunc::min {*}[lmap row $net_rows {lindex $row 4}]]
+    set array_half [expr {max([[[dict get $arrays $net_name] getBBox] getDX], $strap_width) / 2}]
+    foreach left [lrange $pdn_straps 0 end-1] right [lrange $pdn_straps 1 end] {
+        if {$right ni $own || $left in $own} continue
+        set x [expr {round(($left + $right) / 20.0) * 10}]
+        if {$x - $array_half < $row_x0 || $x + $array_half > $row_x1} continue
+        add_strap $net_name $x 0
+        incr added
+    }
+}
+puts "second straps: $added on TopMetal1"
+
+# TopMetal2 carries no signal, so each of its straps is doubled in width on
+# the side away from its partner of the other rail, with an array on each
+# TopMetal1 strap of its rail. The outermost straps, which hold the taps,
+# keep their width, because their added half would leave the core.
+set widened 0
+foreach net_name {VDD VSS} {
+    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    set array_half [expr {max([[[dict get $arrays $net_name] getBBox] getDX], $strap_width) / 2}]
+    foreach row [dict get $rows $net_name] {
+        lassign $row centre row_y0 row_y1 row_x0 row_x1
+        set width [expr {$row_y1 - $row_y0}]
+        set partner [lindex [lsort -integer -index 0 [lmap other_row [dict get $rows $other] {
+            list [expr {abs([lindex $other_row 0] - $centre)}] [lindex $other_row 0]}]] 0 1]
+        set strip_y0 [expr {$centre > $partner ? $row_y1 : $row_y0 - $width}]
+        set strip_y1 [expr {$strip_y0 + $width}]
+        if {$strip_y0 < $core_y0 || $strip_y1 > $core_y1} continue
+        odb::dbSBox_create $swire $top2 $row_x0 $strip_y0 $row_x1 $strip_y1 STRIPE
+        set strip_centre [expr {($strip_y0 + $strip_y1) / 2}]
+        foreach x [lsort -integer -unique [dict get $straps $net_name]] {
+            if {$x - $array_half < $row_x0 || $x + $array_half > $row_x1} continue
+            odb::dbSBox_create $swire [dict get $arrays $net_name] $x $strip_centre STRIPE
+        }
+        incr widened
+    }
+}
+puts "TopMetal2 straps widened: $widened"
+
+set top1_width 0
+foreach net_name {VDD VSS} {
+    incr top1_width [expr {[llength [dict get $straps $net_name]] * $strap_width}]
+}
+puts [format "TopMetal1 taken by the grid: %.1f%% of the core width" [expr {100.0 * $top1_width / ($core_x1 - $core_x0)}]]
+
+# ------------------------------------------------------------------------------
 #  Supply taps
 # ------------------------------------------------------------------------------
 

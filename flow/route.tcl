@@ -16,6 +16,7 @@ source [file join [file dirname [info script]] layers.tcl]
 #  Global route
 # ------------------------------------------------------------------------------
 
+file delete -force $report_dir/groute_congestion.rpt
 global_route -congestion_iterations 100 -allow_congestion \
     -congestion_report_file $report_dir/groute_congestion.rpt
 
@@ -35,6 +36,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
+source [file join [file dirname [info script]] ties.tcl]
+tie_far_pins 35.0 40.0
 detailed_placement
 global_route -end_incremental
 
@@ -42,6 +45,31 @@ estimate_parasitics -global_routing
 report_wns -digits 3                  > $report_dir/groute_summary.rpt
 report_tns -digits 3                 >> $report_dir/groute_summary.rpt
 report_worst_slack -min -digits 3    >> $report_dir/groute_summary.rpt
+
+# The congestion report is written again at the end of the incremental route,
+# and its tracks over the adjusted capacity are the overflow that detailed
+# routing starts from.
+set congestion_file [open $report_dir/groute_congestion.rpt]
+set overflow 0
+set overflow_edges 0
+set entries 0
+foreach line [split [read $congestion_file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr entries
+    } elseif {[regexp {congestion:(\d+)} $line -> tracks]} {
+        incr overflow $tracks
+        incr overflow_edges
+    }
+}
+close $congestion_file
+if {$entries != $overflow_edges} {
+    error "congestion report: $entries entries, $overflow_edges with a figure"
+}
+set summary_file [open $report_dir/groute_summary.rpt a]
+puts $summary_file "groute overflow $overflow"
+puts $summary_file "groute edges over capacity $overflow_edges"
+close $summary_file
+puts "global route overflow: $overflow tracks on $overflow_edges edges"
 
 # ------------------------------------------------------------------------------
 #  Antennas

@@ -62,6 +62,7 @@ set domain_flops [dict create clk {} clk_axi {}]
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
     set name   [$inst getName]
+    if {[string match spare_* $name]} continue
     set domain [clock_root [[$inst findITerm CLK] getNet]]
     if {![dict exists $domain_flops $domain]} {
         error "scan flop $name is clocked from $domain, which has no chain"
@@ -194,26 +195,53 @@ proc port_net {block name} {
     return $net
 }
 
-# The output ports are tied low in the RTL. The tie is cut off and the port is
-# moved onto the Q net of the chain's last flop.
+# The output ports are tied low in the RTL, through an output buffer of
+# synthesis. The tie and the buffers that served the port alone are cut off,
+# and the port is moved onto the Q net of the chain's last flop.
 proc drive_port {block name net} {
     set bterm [$block findBTerm $name]
     set old [$bterm getNet]
-    if {$old ne "NULL"} {
-        $bterm disconnect
-        if {[llength [$old getBTerms]] == 0} {
-            foreach iterm [$old getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
-                    $iterm disconnect
-                }
-            }
-            if {[llength [$old getITerms]] == 0} {
-                odb::dbNet_destroy $old
+    $bterm disconnect
+    $bterm connect $net
+    set kept {}
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        if {[$old isDoNotTouch]} {
+            lappend kept [$old getName]
+            $old setDoNotTouch 0
+        }
+        set driver NULL
+        set loads 0
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
             }
         }
+        if {$loads > 0 || $driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            $driver disconnect
+            odb::dbNet_destroy $old
+            break
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} break
+        set input_net [[$inst findITerm A] getNet]
+        if {$input_net ne "NULL" && [$input_net isDoNotTouch]} {
+            lappend kept [$input_net getName]
+            $input_net setDoNotTouch 0
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+        set old $input_net
     }
-    $bterm connect $net
+    foreach name $kept {
+        set kept_net [$block findNet $name]
+        if {$kept_net ne "NULL"} {
+            $kept_net setDoNotTouch 1
+        }
+    }
 }
 
 set chain_report [open $report_dir/scan_chains.rpt w]
@@ -221,6 +249,21 @@ puts $chain_report [format "%-6s %-8s %6s  %-60s %s" chain clock flops first las
 set index 0
 foreach chain $chains {
     lassign $chain domain insts
+    # A chain cannot end on a flop whose Q is a port already, so the last flop
+    # that is not trades places with the end.
+    set last [expr {[llength $insts] - 1}]
+    for {set end $last} {$end >= 0} {incr end -1} {
+        if {[llength [[[[lindex $insts $end] findITerm Q] getNet] getBTerms]] == 0} break
+    }
+    if {$end < 0} {
+        error "chain $index: every flop drives a port"
+    }
+    if {$end != $last} {
+        set moved [lindex $insts $end]
+        lset insts $end [lindex $insts $last]
+        lset insts $last $moved
+        lset chains $index 1 $insts
+    }
     set previous [port_net $block "scan_in\[$index\]"]
     foreach inst $insts {
         set scan_data [$inst findITerm SCD]
@@ -254,9 +297,9 @@ puts [format "scan chains: %d (%d on clk, %d on clk_axi), %d flops, %d to %d a c
     [tcl::mathfunc::min {*}[lmap chain $chains {llength [lindex $chain 1]}]] \
     [tcl::mathfunc::max {*}[lmap chain $chains {llength [lindex $chain 1]}]]]
 
-# Tie cells left without loads go.
+# Tie cells left without loads go, but for the spare cells' open tie-highs.
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set loads 0
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -9,12 +9,17 @@ summary_path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/reports/final_s
 pending_path = sys.argv[2] if len(sys.argv) > 2 else "signoff/pending"
 
 # Each figure of the summary, the pending key that may list a miss, and whether
-# a miss is a negative slack or a nonzero count.
+# a miss is a negative slack, a nonzero count or a count over its bound.
+SPARE_CELLS_MAX = 1200
+
 FIGURES = {
     "wns max":            ("routed_setup", "slack"),
     "worst slack min":    ("routed_hold", "slack"),
     "router violations":  ("routed_drc", "count"),
     "antenna violations": ("routed_antenna", "count"),
+    "tie violations":     ("routed_ties", "count"),
+    "groute overflow":    ("routed_overflow", "count"),
+    "spare cells":        ("routed_spares", "bound"),
 }
 
 figures = {}
@@ -37,7 +42,12 @@ with open(pending_path) as pending:
 
 misses = 0
 for key, (value, kind) in sorted(figures.items()):
-    failing = value < 0 if kind == "slack" else value > 0
+    if kind == "slack":
+        failing = value < 0
+    elif kind == "bound":
+        failing = value > SPARE_CELLS_MAX
+    else:
+        failing = value > 0
     shown = f"{value:.3f} ns" if kind == "slack" else f"{int(value)}"
     if failing and key not in keys:
         print(f"MISS   {key} {shown} fails and {pending_path} does not list it")

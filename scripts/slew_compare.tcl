@@ -70,6 +70,8 @@ set ratio_floor 0.001
 
 set sram_pins {}
 set all_slews {}
+set tie_pins  0
+set tie_worst {0.0 - -}
 set ratios  [dict create]
 set floored [dict create]
 set missing 0
@@ -83,6 +85,14 @@ foreach pin [get_pins -hierarchical *] {
     set layout [dict get $layout_slew $name]
     lappend all_slews [list $signoff $pin]
     if {[get_property $pin direction] ne "input"} continue
+
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] && [string match sg13g2_tie* [get_property [get_cells -of_objects [lindex $drivers 0]] ref_name]]} {
+        incr tie_pins
+        if {$signoff > [lindex $tie_worst 0]} {
+            set tie_worst [list $signoff $name [get_full_name [get_nets -of_objects $pin]]]
+        }
+    }
 
     set class [expr {[dict get $layout_constant $name] ? "constant" : "switching"}]
     set groups [list "all inputs, $class"]
@@ -196,5 +206,6 @@ foreach class [lsort [dict keys $ratios]] {
     lappend row [lindex $values end]
     puts $summary [format "%-28s %8d %9d %7.2f %7.2f %7.2f %7.2f %7.2f" {*}$row]
 }
+puts $summary [format "tie pins: %d, worst sign-off slew %.4f ns at %s (net %s)" $tie_pins {*}$tie_worst]
 close $summary
 puts [exec cat $report_dir/slew_compare.rpt]
