@@ -28,7 +28,7 @@ CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 include tools/tools.mk
 
 CONSTRAINTS = $(wildcard constraints/*.sdc)
-STAGE_DEPS  = flow/settings.tcl flow/open.tcl tools/layout_options.tcl $(CONSTRAINTS)
+STAGE_DEPS  = flow/settings.tcl flow/open.tcl flow/ties.tcl tools/layout_options.tcl $(CONSTRAINTS)
 
 .PHONY: all ci synth floorplan taps scan pdn place stitch detail cts groute route eco final gds handoff reports picture check sim reset-x equiv equiv-final scan-shift scan-shift-broken ci-sources ci-layout ir-map slew-compare signoff clean
 
@@ -60,7 +60,7 @@ route:     $(FLOW_DIR)/route.odb
 eco:       $(FLOW_DIR)/eco.odb
 final:     $(FLOW_DIR)/final.v
 
-$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/cell_counts.tcl $(STAGE_DEPS)
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_plan.tcl flow/cell_counts.tcl $(STAGE_DEPS)
 	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
 
 $(FLOW_DIR)/taps.odb: $(FLOW_DIR)/floorplan.odb flow/taps.tcl $(STAGE_DEPS)
@@ -72,7 +72,7 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/taps.odb flow/scan.tcl $(STAGE_DEPS)
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb flow/pdn.tcl $(STAGE_DEPS)
 	$(call run_layout,flow/pdn.tcl,$(FLOW_DIR)/pdn.log)
 
-$(FLOW_DIR)/place.odb: $(FLOW_DIR)/pdn.odb flow/place.tcl flow/pins.tcl $(STAGE_DEPS)
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/pdn.odb flow/place.tcl $(STAGE_DEPS)
 	$(call run_layout,flow/place.tcl,$(FLOW_DIR)/place.log)
 
 $(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/place.odb flow/stitch.tcl $(STAGE_DEPS)
@@ -104,33 +104,29 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.v scripts/merge_gds.py
 	    || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	@tail -3 $(FLOW_DIR)/gds.log
 
-# Views for the chip, for the frozen layout and for its IR ECO: abstract and
-# netlist from the slow session, a timing view and parasitics from a session
-# for each corner, the constraints of each mode from a session of their own,
-# the GDS, and the checksums of them all.
+# Views for the chip: abstract and netlist from the slow session, a timing
+# view and parasitics from a session for each corner, the constraints of each
+# mode from a session of their own, the GDS, and the checksums of them all.
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES   = func shift mbist
 handoff_files   = msp.gds msp.lef msp.v $(foreach corner,$(HANDOFF_CORNERS),msp_$(corner).lib msp_$(corner).spef) \
                   $(foreach mode,$(HANDOFF_MODES),msp_$(mode).sdc)
 
-# $(1): layout folder, which holds final.odb, final.v, final.gds and the
-# parasitics of each corner; $(2): further files of the folder's handoff/
-define handoff_rules
-$(1)/handoff/SHA256SUMS: $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/msp_$(corner).lib) \
-                         $(foreach mode,$(HANDOFF_MODES),$(1)/handoff/msp_$(mode).sdc) $(1)/final.gds \
-                         $(addprefix $(1)/handoff/,$(2))
-	cp $(1)/final.gds $(1)/handoff/msp.gds
-	cd $(1)/handoff && sha256sum $(handoff_files) $(2) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
-	@cat $(1)/handoff/SHA256SUMS
+handoff: $(FLOW_DIR)/handoff/SHA256SUMS
 
-$(1)/handoff/msp_%.lib: $(1)/final.v flow/handoff.tcl $(STAGE_DEPS)
-	@mkdir -p $(1)/handoff
-	FLOW_DIR=$(1) HANDOFF_CORNER=$$* $$(call run_layout,flow/handoff.tcl,$(1)/handoff_$$*.log)
+$(FLOW_DIR)/handoff/SHA256SUMS: $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_DIR)/handoff/msp_$(corner).lib) \
+                                $(foreach mode,$(HANDOFF_MODES),$(FLOW_DIR)/handoff/msp_$(mode).sdc) $(FLOW_DIR)/final.gds
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/handoff/msp.gds
+	cd $(FLOW_DIR)/handoff && sha256sum $(handoff_files) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@cat $(FLOW_DIR)/handoff/SHA256SUMS
 
-$(1)/handoff/msp_%.sdc: $(1)/final.v flow/handoff_sdc.tcl $(STAGE_DEPS)
-	@mkdir -p $(1)/handoff
-	FLOW_DIR=$(1) HANDOFF_MODE=$$* $$(call run_layout,flow/handoff_sdc.tcl,$(1)/handoff_sdc_$$*.log)
-endef
+$(FLOW_DIR)/handoff/msp_%.lib: $(FLOW_DIR)/final.v flow/handoff.tcl $(STAGE_DEPS)
+	@mkdir -p $(FLOW_DIR)/handoff
+	HANDOFF_CORNER=$* $(call run_layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_$*.log)
+
+$(FLOW_DIR)/handoff/msp_%.sdc: $(FLOW_DIR)/final.v flow/handoff_sdc.tcl $(STAGE_DEPS)
+	@mkdir -p $(FLOW_DIR)/handoff
+	HANDOFF_MODE=$* $(call run_layout,flow/handoff_sdc.tcl,$(FLOW_DIR)/handoff_sdc_$*.log)
 
 # Global route alone, to judge congestion and timing before detailed routing.
 groute: $(FLOW_DIR)/cts.odb
@@ -143,24 +139,42 @@ $(FLOW_DIR)/reports/placed_summary.rpt: $(FLOW_DIR)/detail.odb flow/reports.tcl 
 	@cat $@
 
 # ------------------------------------------------------------------------------
-#  Picture and floorplan check
+#  Pictures and floorplan check
 # ------------------------------------------------------------------------------
 
-picture: doc/images/placed.png doc/images/routed.png doc/images/congestion.png
+# Pictures are drawn under build/, so that a build leaves the checkout as it
+# was. make doc-images copies them into doc/images, as a step of its own.
+IMAGE_DIR  ?= build/images
+DOC_IMAGES  = placed.png routed.png congestion.png spare_cells.png \
+              ir_workload_vdd.png ir_workload_vss.png ir_virus_vdd.png ir_virus_vss.png
 
-doc/images/placed.png: $(FLOW_DIR)/detail.odb flow/picture.tcl
-	@mkdir -p doc/images
+picture: $(IMAGE_DIR)/placed.png $(IMAGE_DIR)/routed.png $(IMAGE_DIR)/congestion.png $(IMAGE_DIR)/spare_cells.png
+
+$(IMAGE_DIR)/placed.png: $(FLOW_DIR)/detail.odb flow/picture.tcl
+	@mkdir -p $(IMAGE_DIR)
 	PICTURE_DEF=$(FLOW_DIR)/detail.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
-doc/images/routed.png: $(FLOW_DIR)/final.v flow/picture.tcl
-	@mkdir -p doc/images
+$(IMAGE_DIR)/routed.png: $(FLOW_DIR)/final.v flow/picture.tcl
+	@mkdir -p $(IMAGE_DIR)
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
 
-doc/images/congestion.png: $(FLOW_DIR)/route.odb scripts/congestion_map.py
-	@mkdir -p doc/images
+$(IMAGE_DIR)/congestion.png: $(FLOW_DIR)/route.odb scripts/congestion_map.py
+	@mkdir -p $(IMAGE_DIR)
 	python3 scripts/congestion_map.py $(FLOW_DIR)/groute.def $(FLOW_DIR)/reports/groute_congestion.rpt $@
+
+$(IMAGE_DIR)/spare_cells.png: $(FLOW_DIR)/final.v scripts/spare_cells_picture.py
+	@mkdir -p $(IMAGE_DIR)
+	python3 scripts/spare_cells_picture.py --def $(FLOW_DIR)/final.def --out $@ \
+	    --table $(FLOW_DIR)/reports/spare_clusters.rpt --title "Spare cell clusters of the base layout ($(FLOW_DIR))"
+
+.PHONY: doc-images
+doc-images:
+	@for image in $(DOC_IMAGES); do \
+	    test -f $(IMAGE_DIR)/$$image || { echo "$(IMAGE_DIR)/$$image missing: run make signoff first"; exit 1; }; \
+	done
+	cp $(addprefix $(IMAGE_DIR)/,$(DOC_IMAGES)) doc/images/
 
 check: $(FLOW_DIR)/detail.odb
 	CHECK_DEF=$(FLOW_DIR)/detail.def CHECK_START_DEF=$(FLOW_DIR)/pdn.def \
@@ -299,160 +313,22 @@ endef
 #  IR maps
 # ------------------------------------------------------------------------------
 
-# Drawn from the pin voltages of the last whole sign-off run, over the layout
-# that it read. The title names that run, for example
-# make ir-map SIGNOFF_OUT=build/signoff_w2 FLOW_DIR=build/flow_r9 IR_MAP_TITLE="W2, layout R9, workload activity"
-# IR_MAP_SCALE fixes the top of the colour scale in mV, so that two maps of one
-# rail can be compared.
-SIGNOFF_OUT  ?= build/signoff/msp
-IR_MAP_TITLE ?= Last whole sign-off of the frozen layout ($(FLOW_DIR)), workload activity
-IR_MAP_SCALE ?=
+# Drawn from the pin voltages of the last whole sign-off run of each
+# configuration, over the layout that it read, on the 0 to 14 mV scale of
+# release 1.0's IR ECO maps.
+SIGNOFF_OUT     ?= build/signoff/msp
+SIGNOFF_ECO_OUT ?= build/signoff/msp_eco
+IR_MAP_SCALE    ?= 14
 
+.PHONY: ir-map
 ir-map:
+	@mkdir -p $(IMAGE_DIR)
 	python3 scripts/ir_map.py --voltages $(SIGNOFF_OUT)/ir --def $(FLOW_DIR)/final.def \
-	    --title "$(IR_MAP_TITLE)" --out-dir doc/images --prefix ir $(if $(IR_MAP_SCALE),--scale-mv $(IR_MAP_SCALE))
-
-# ------------------------------------------------------------------------------
-#  IR ECO
-# ------------------------------------------------------------------------------
-
-# Supply straps added to the frozen routed layout where the power virus drops
-# most. The hot spots come from the sign-off's drop on the frozen layout at the
-# virus's activity, which only its gate-level run of the virus gives. That run
-# is kept whatever its verdict, since a frozen layout over the limit is the
-# reason for the ECO; it must leave the pin voltages of both rails.
-IR_ECO_DIR    ?= build/ir_eco
-IR_ECO_BEFORE ?= build/ir_eco_before
-
-.PHONY: ir-eco ir-eco-before ir-eco-gds
-
-ir-eco-before: $(IR_ECO_BEFORE)/ir/VDD.voltage.csv $(IR_ECO_BEFORE)/ir/VSS.voltage.csv
-
-$(IR_ECO_BEFORE)/ir/VDD.voltage.csv $(IR_ECO_BEFORE)/ir/VSS.voltage.csv &: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds signoff/msp_eco.toml
-	-signoff run signoff/msp_eco.toml --only power,ir -D flow=$(FLOW_DIR) -D eco=$(FLOW_DIR) --out $(IR_ECO_BEFORE)
-	@test -s $(IR_ECO_BEFORE)/ir/VDD.voltage.csv -a -s $(IR_ECO_BEFORE)/ir/VSS.voltage.csv \
-	    || { echo "$(IR_ECO_BEFORE): the drop of the frozen layout was not solved"; exit 1; }
-
-ir-eco: $(IR_ECO_DIR)/final.v
-
-$(IR_ECO_DIR)/final.v: $(FLOW_DIR)/final.v $(IR_ECO_BEFORE)/ir/VDD.voltage.csv $(IR_ECO_BEFORE)/ir/VSS.voltage.csv \
-                       flow/ir_eco.tcl flow/extract.tcl flow/layers.tcl $(STAGE_DEPS)
-	@mkdir -p $(IR_ECO_DIR)
-	ECO_DIR=$(IR_ECO_DIR) IR_ECO_VOLTAGES=$(IR_ECO_BEFORE)/ir $(call run_layout,flow/ir_eco.tcl,$(IR_ECO_DIR)/ir_eco.log)
-
-$(IR_ECO_DIR)/final.odb $(IR_ECO_DIR)/final.def $(IR_ECO_DIR)/reports/final_summary.rpt: $(IR_ECO_DIR)/final.v
-	@test -f $@ || { echo "$@ missing: the IR ECO stage did not write it"; exit 1; }
-
-ir-eco-gds: $(IR_ECO_DIR)/final.gds
-
-$(IR_ECO_DIR)/final.gds: $(IR_ECO_DIR)/final.v scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(IR_ECO_DIR)/final.def --out $@ > $(IR_ECO_DIR)/gds.log 2>&1 \
-	    || { tail -20 $(IR_ECO_DIR)/gds.log; exit 1; }
-	@tail -3 $(IR_ECO_DIR)/gds.log
-
-# Before and after maps of each rail at the virus's activity, on one colour
-# scale: before from the drop that the ECO started from, after from the last
-# whole sign-off of the ECO.
-IR_ECO_SIGNOFF      ?= build/signoff/msp_eco
-IR_ECO_SCALE        ?= 14
-IR_ECO_BEFORE_TITLE ?= Before-run of the IR ECO on the frozen layout ($(FLOW_DIR)), power virus activity
-IR_ECO_AFTER_TITLE  ?= Last whole sign-off of the IR ECO ($(IR_ECO_DIR)), power virus activity
-
-.PHONY: ir-eco-maps
-ir-eco-maps:
-	python3 scripts/ir_map.py --voltages $(IR_ECO_BEFORE)/ir --def $(FLOW_DIR)/final.def \
-	    --title "$(IR_ECO_BEFORE_TITLE)" --out-dir doc/images --prefix ir_virus_before \
-	    --scale-mv $(IR_ECO_SCALE)
-	python3 scripts/ir_map.py --voltages $(IR_ECO_SIGNOFF)/ir --def $(IR_ECO_DIR)/final.def \
-	    --title "$(IR_ECO_AFTER_TITLE)" --out-dir doc/images --prefix ir_virus_after --scale-mv $(IR_ECO_SCALE)
-
-# ------------------------------------------------------------------------------
-#  Hand-off views
-# ------------------------------------------------------------------------------
-
-# The power virus's activity, as the netlist run of the frozen layout's
-# before-run counted it, goes with the frozen views: the chip's own drop
-# analysis can take it as the block's worst case.
-$(eval $(call handoff_rules,$(FLOW_DIR),msp_virus_activity.tcl))
-$(eval $(call handoff_rules,$(IR_ECO_DIR)))
-
-$(FLOW_DIR)/handoff/msp_virus_activity.tcl: $(IR_ECO_BEFORE)/ir/VDD.voltage.csv
-	@mkdir -p $(FLOW_DIR)/handoff
-	cp $(IR_ECO_BEFORE)/activity/activity.tcl $@
-
-.PHONY: handoff-frozen handoff-eco
-handoff: handoff-frozen handoff-eco handoff-qual-min
-handoff-frozen: $(FLOW_DIR)/handoff/SHA256SUMS
-handoff-eco: $(IR_ECO_DIR)/handoff/SHA256SUMS
-
-# ------------------------------------------------------------------------------
-#  Minimum-quality ECO
-# ------------------------------------------------------------------------------
-
-# A functional change made on the IR ECO's routed layout. Its RTL, model,
-# bench and document changes are patches under eco/qual_min/, applied to a
-# copy of the released sources, so that rtl/ and tb/ still build the released
-# layouts. The patched RTL is synthesized on its own for the sign-off's
-# equivalence check, and the netlist change is a script on the layout.
-QUAL_MIN_SRC     ?= build/qual_min_src
-QUAL_MIN_DIR     ?= build/qual_min_eco
-QUAL_MIN_PATCHES  = $(sort $(wildcard eco/qual_min/*.patch))
-QUAL_MIN_RTL      = $(addprefix $(QUAL_MIN_SRC)/,$(RTL_FILES))
-QUAL_MIN_SOURCES  = $(RTL_FILES) $(wildcard tb/* model/*.py doc/*.rst tests/*.py) design.json
-
-.PHONY: qual-min-src qual-min-synth qual-min-eco qual-min-gds qual-min-equiv qual-min-scan qual-min-skew \
-        qual-min-checks handoff-qual-min
-
-qual-min-src: $(QUAL_MIN_SRC)/design.json
-
-$(QUAL_MIN_SRC)/design.json: $(QUAL_MIN_PATCHES) $(QUAL_MIN_SOURCES) scripts/eco_copy.py
-	@test -n "$(QUAL_MIN_PATCHES)" || { echo "no patches under eco/qual_min"; exit 1; }
-	python3 scripts/eco_copy.py --out $(QUAL_MIN_SRC) $(QUAL_MIN_PATCHES)
-
-$(QUAL_MIN_RTL): $(QUAL_MIN_SRC)/design.json
-
-qual-min-synth: $(QUAL_MIN_DIR)/synth/synth.v
-
-$(QUAL_MIN_DIR)/synth/synth.v: $(QUAL_MIN_RTL) $(CONSTRAINTS) tools/synth.tcl
-	$(call run_synthesis,$(QUAL_MIN_DIR)/synth,$(FLOW_SDC),$(QUAL_MIN_RTL))
-
-qual-min-eco: $(QUAL_MIN_DIR)/final.v
-
-$(QUAL_MIN_DIR)/final.v: $(IR_ECO_DIR)/final.v flow/qual_min_eco.tcl flow/extract.tcl flow/layers.tcl \
-                         $(FLOW_DIR)/reports/scan_chains.rpt $(FLOW_DIR)/reports/scan_order.txt $(STAGE_DEPS)
-	@mkdir -p $(QUAL_MIN_DIR)
-	FLOW_DIR=$(IR_ECO_DIR) ECO_DIR=$(QUAL_MIN_DIR) SCAN_REPORT_START=$(FLOW_DIR)/reports \
-	    $(call run_layout,flow/qual_min_eco.tcl,$(QUAL_MIN_DIR)/qual_min_eco.log)
-
-$(QUAL_MIN_DIR)/final.odb $(QUAL_MIN_DIR)/final.def $(QUAL_MIN_DIR)/reports/final_summary.rpt: $(QUAL_MIN_DIR)/final.v
-	@test -f $@ || { echo "$@ missing: the minimum-quality ECO stage did not write it"; exit 1; }
-
-qual-min-gds: $(QUAL_MIN_DIR)/final.gds
-
-$(QUAL_MIN_DIR)/final.gds: $(QUAL_MIN_DIR)/final.v scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(QUAL_MIN_DIR)/final.def --out $@ > $(QUAL_MIN_DIR)/gds.log 2>&1 \
-	    || { tail -20 $(QUAL_MIN_DIR)/gds.log; exit 1; }
-	@tail -3 $(QUAL_MIN_DIR)/gds.log
-
-$(eval $(call handoff_rules,$(QUAL_MIN_DIR)))
-handoff-qual-min: $(QUAL_MIN_DIR)/handoff/SHA256SUMS
-
-# Own checks of the ECO's layout: the netlist against the patched RTL, the scan
-# shift through the chains that the ECO lengthened, and the clock skew.
-qual-min-equiv: $(QUAL_MIN_DIR)/final.v $(QUAL_MIN_RTL)
-	$(call run_layout_equivalence,$(QUAL_MIN_DIR)/equiv_final,$(QUAL_MIN_DIR)/final.v,$(QUAL_MIN_RTL))
-
-qual_min_scan = SCAN_NETLIST=$(QUAL_MIN_DIR)/final.v SCAN_DIR=$(QUAL_MIN_DIR)/scan_shift \
-                SCAN_REPORT=$(QUAL_MIN_DIR)/reports/scan_chains.rpt SCAN_ORDER=$(QUAL_MIN_DIR)/reports/scan_order.txt \
-                SCAN_STAGE=$(QUAL_MIN_DIR)/final.v
-
-qual-min-scan: $(QUAL_MIN_DIR)/final.v
-	$(MAKE) scan-shift scan-shift-broken $(qual_min_scan)
-
-qual-min-skew: $(QUAL_MIN_DIR)/final.odb
-	$(call clock_skew_check,$(QUAL_MIN_DIR))
-
-qual-min-checks: qual-min-equiv qual-min-scan qual-min-skew
+	    --title "Base layout ($(FLOW_DIR)), workload activity, last whole sign-off of signoff/msp.toml" \
+	    --out-dir $(IMAGE_DIR) --prefix ir_workload --scale-mv $(IR_MAP_SCALE)
+	python3 scripts/ir_map.py --voltages $(SIGNOFF_ECO_OUT)/ir --def $(FLOW_DIR)/final.def \
+	    --title "Base layout ($(FLOW_DIR)), power virus activity, last whole sign-off of signoff/msp_eco.toml" \
+	    --out-dir $(IMAGE_DIR) --prefix ir_virus --scale-mv $(IR_MAP_SCALE)
 
 # ------------------------------------------------------------------------------
 #  Slews of the flow against the sign-off's
@@ -475,25 +351,34 @@ slew-compare: $(FLOW_DIR)/final.v
 #  Whole sign-off
 # ------------------------------------------------------------------------------
 
-# Every result from a clean checkout: the frozen design to GDS, the IR ECO on
-# it, the hand-off views of both, the own checks, and a whole sign-off run of
-# each configuration, one after the other. It runs outside CI, as the two
-# sign-off runs take about three hours. By default the runs record their
-# figures in runs/signoff.csv; a release gives SIGNOFF_FLAGS=--release, which
-# judges them against the recorded ones instead.
+# Every result from a clean checkout: the base layout to GDS, its hand-off
+# views and pictures, the own checks, and a whole sign-off run of each
+# configuration, one after the other: signoff/msp.toml at the workload and
+# signoff/msp_eco.toml at the power virus. It runs outside CI. By default the
+# runs record their figures in runs/signoff.csv; a release gives
+# SIGNOFF_FLAGS=--release, which judges them against the recorded ones
+# instead.
 SIGNOFF_FLAGS ?= --record
 
 signoff: prereqs
 	$(MAKE) final gds handoff picture check reset-x equiv equiv-final scan-shift scan-shift-broken clock-skew
-	$(MAKE) qual-min-synth qual-min-checks
 	python3 scripts/check_pending.py $(FLOW_DIR)/reports/final_summary.rpt signoff/pending
-	python3 scripts/check_pending.py $(IR_ECO_DIR)/reports/final_summary.rpt signoff/pending
-	python3 scripts/check_pending.py $(QUAL_MIN_DIR)/reports/final_summary.rpt signoff/pending
-	signoff run signoff/msp.toml $(SIGNOFF_FLAGS) --out build/signoff/msp
-	signoff run signoff/msp_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/msp_eco
-	signoff run signoff/msp_qmin.toml $(SIGNOFF_FLAGS) --out build/signoff/msp_qmin
+	signoff run signoff/msp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	signoff run signoff/msp_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT)
 	$(MAKE) ir-map
-	$(MAKE) ir-eco-maps
+
+# The kit's extra DRC rules on the base layout's GDS, which the whole runs
+# leave out, as a release does.
+.PHONY: drc-extra frame-check
+drc-extra: $(FLOW_DIR)/final.gds
+	signoff run signoff/msp_extra.toml --only drc --out build/signoff/msp_extra
+
+# The chip's frame: the outline and every pin of the hand-off abstract, taps
+# included, against a reference abstract given as FRAME_REFERENCE, such as
+# the one that release 1.1's commit builds.
+frame-check: $(FLOW_DIR)/handoff/SHA256SUMS
+	@test -n "$(FRAME_REFERENCE)" || { echo "frame-check: FRAME_REFERENCE must name the reference abstract"; exit 1; }
+	python3 scripts/pin_plan.py compare $(FLOW_DIR)/handoff/msp.lef $(FRAME_REFERENCE)
 
 # ------------------------------------------------------------------------------
 #  Programs and modules
@@ -526,30 +411,22 @@ prereqs:
 # ------------------------------------------------------------------------------
 
 # The sign-off of the sources runs beside the flow, which goes at full size
-# through detailed routing and the repair round. The routed layout then gets
-# its own checks, the pending check of routed slack and violations, and the
-# constraints are judged on the placed DEF. The IR ECO then runs on the routed
-# layout, from the drop at the virus's activity, and its routed slack and
-# router markers get the same pending check.
+# through detailed routing and the repair rounds. The routed layout then gets
+# its own checks and the pending check of routed slack, violations, tie nets,
+# global route overflow and spare cells, and the constraints are judged on the
+# placed DEF.
 ci:
 	python3 -m model.test_model
 	python3 tests/gen_cases.py --check
-	$(MAKE) qual-min-src
-	cd $(QUAL_MIN_SRC) && python3 -m model.test_model && python3 tests/gen_cases.py --check
 	$(MAKE) -j2 ci-sources ci-layout
 
 ci-sources:
 	signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/msp_qmin.toml --only design,bench --out build/signoff/qmin_bench
 
 ci-layout:
 	$(MAKE) final reports check reset-x equiv equiv-final scan-shift scan-shift-broken clock-skew
 	python3 scripts/check_pending.py $(FLOW_DIR)/reports/final_summary.rpt signoff/pending
 	signoff run signoff/msp.toml --early $(FLOW_DIR)/detail.def --out build/signoff/early
-	$(MAKE) ir-eco
-	python3 scripts/check_pending.py $(IR_ECO_DIR)/reports/final_summary.rpt signoff/pending
-	$(MAKE) qual-min-eco qual-min-equiv
-	python3 scripts/check_pending.py $(QUAL_MIN_DIR)/reports/final_summary.rpt signoff/pending
 
 clean:
-	rm -rf $(FLOW_DIR) $(IR_ECO_DIR) $(IR_ECO_BEFORE) $(QUAL_MIN_SRC) $(QUAL_MIN_DIR)
+	rm -rf $(FLOW_DIR) $(IMAGE_DIR)

@@ -35,21 +35,3 @@ msp_eco,setup_slack_ns,0.117434
 msp_eco,synth_cells,121646
 msp_eco,timed_endpoints,110194
 msp_eco,wire_length_um,1.22714e+07
-msp_qmin,bench_cycles_per_crossing,4
-msp_qmin,bench_latency_cycles,28
-msp_qmin,bench_traffic_end_ns,295829
-msp_qmin,bench_traffic_start_ns,289456
-msp_qmin,cell_area_um2,2.37871e+06
-msp_qmin,core_area_um2,4.50891e+06
-msp_qmin,core_aspect,1.60074
-msp_qmin,die_area_um2,4.60413e+06
-msp_qmin,excepted_endpoints,4252
-msp_qmin,exceptions,10
-msp_qmin,hold_slack_ns,0.080574
-msp_qmin,max_delays_ns,6.25
-msp_qmin,period_ns,6.25
-msp_qmin,power_mw,278.259
-msp_qmin,setup_slack_ns,0.104185
-msp_qmin,synth_cells,121593
-msp_qmin,timed_endpoints,110230
-msp_qmin,wire_length_um,1.2316e+07

@@ -12,6 +12,12 @@ synth = "$flow/synth.v"
 def   = "$flow/final.def"
 gds   = "$flow/final.gds"
 
+# The kit's extra rules run on one core for about 90 minutes at this size. The
+# whole runs leave them out, as a release does, and signoff/msp_extra.toml
+# runs them on the same GDS with --only drc.
+[decks]
+extra_rules = false
+
 # ------------------------------------------------------------------------------
 #  Power
 # ------------------------------------------------------------------------------

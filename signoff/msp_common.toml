@@ -1,4 +1,4 @@
-# Vierzon-MSP sign-off settings shared by the frozen layout and the IR ECO
+# Vierzon-MSP sign-off settings shared by the workload and power virus runs
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -1,28 +1,24 @@
-# Vierzon-MSP sign-off configuration of the IR ECO
+# Vierzon-MSP sign-off configuration at the power virus
 include  = ["signoff/msp_eco.limits.toml", "signoff/msp_common.toml"]
 design   = "design.json"
 patience = 4
 
-# The frozen layout's folder and the ECO's. -D eco=build/flow judges the
-# frozen layout itself against these limits, which gives the drop before the
-# ECO.
+# The base layout's folder, which -D flow=FOLDER changes for a run of another
+# layout. The limits are those of release 1.0's IR ECO: the specification's
+# 2% at 1.25 times the power virus's power.
 [vars]
 flow = "build/flow"
-eco  = "build/ir_eco"
 
 [files]
 synth = "$flow/synth.v"
-def   = "$eco/final.def"
-gds   = "$eco/final.gds"
+def   = "$flow/final.def"
+gds   = "$flow/final.gds"
 
-# ------------------------------------------------------------------------------
-#  What the ECO keeps
-# ------------------------------------------------------------------------------
-
-[frozen]
-start  = "$flow/final.def"
-keep   = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the IR ECO adds supply metal to the frozen routed layout and reroutes the signal nets that the new metal displaces; cells, their places, the clock tree, the pins and the outline stay as signed off"
+# The kit's extra rules run on one core for about 90 minutes at this size. The
+# whole runs leave them out, as a release does, and signoff/msp_extra.toml
+# runs them on the same GDS with --only drc.
+[decks]
+extra_rules = false
 
 # ------------------------------------------------------------------------------
 #  Power
@@ -40,14 +36,12 @@ sources.VSS = [["TopMetal2", 812.01, 1675.50], ["TopMetal2", 1894.70, 1675.50],
                ["TopMetal2", 270.67, 35.34], ["TopMetal2", 1353.36, 35.34], ["TopMetal2", 2436.05, 35.34]]
 
 # ------------------------------------------------------------------------------
-#  The ECO's own goal
+#  Goal of release 2.0
 # ------------------------------------------------------------------------------
 
-# The frozen layout drops 1.12% (13.49 mV, VSS) at the virus's activity, inside
-# the limit. In its hot band the drop is taken two thirds on the TopMetal1
-# straps that carry the current from the edge taps to the middle of the die,
-# and a sixth on the TopVia2 arrays. One more strap of each rail in every hot
-# pitch halves that path, so the worst rail's drop must fall by a quarter.
+# Set before the runs of the base layout: the drop that release 1.0's IR ECO
+# reached (0.69%, goal 0.84%) with the straps that the base's grid now holds
+# from the start, with no ECO.
 [[goal]]
 figure = "ir_drop_pct"
 max    = 0.84
