@@ -12,9 +12,3 @@ set cts_options {-max_skew 0.25}
 proc set_net_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
-
-# Timing repairs of an ECO on a frozen layout keep the logic as it is and move
-# no cell for shorter wires, so that only sizes and new buffers change.
-proc eco_repair_options {} {
-    return {-skip_remap -skip_cell_moves}
-}
