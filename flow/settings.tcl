@@ -25,9 +25,8 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/fl
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
 
 # Options that only the present layout tool takes are kept with the tools.
-# Without such a tool the tree gets no skew bound, single nets keep the
-# layers of every signal and the repairs of an ECO take the plain options.
+# Without such a tool the tree gets no skew bound and single nets keep the
+# layers of every signal.
 set cts_options {}
 proc set_net_layers {layers nets} {}
-proc eco_repair_options {} {}
 source [file join [file dirname [info script]] .. tools layout_options.tcl]
