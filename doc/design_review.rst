@@ -423,10 +423,12 @@ the frame's pins lie level with a stack of the new edge straps, so their
 Metal3 wires must step aside in the die margin. No rule is broken, and the
 first detailed route shows whether they reach their buffers.
 
-Three cases were not settled, because the trial stopped before the clock
-tree database. The sign-off's equivalence and structure checks were not run
-on a netlist with the 97 spare flops, which have no partner in the RTL, and
-the constant outputs of the spare gates. The trial's tree had 336.7 ps of
-skew on ``clk`` against 270.2 ps in R17, which the spare flops at remote
-grid sites may explain but was not traced. Whether the detail stage removes
-the 32 buffers of BL-4 was not tested.
+Three cases could not be settled on the trial, which stopped before the
+clock tree, and were settled on the base layout B5 by its whole sign-off
+W7. The sign-off's equivalence, structure and rtl checks passed with the
+spare flops and the open outputs of the spare gates in the netlist, and the
+equivalence checker proved B5's netlist equal to the RTL. The skew of the
+core tree rose with the spare flops and the read registers' clock buffers,
+to 0.455 ns at sign-off against 0.383 ns in release 1.1 (limit 0.6 ns), and
+was not traced further. The buffers of BL-4 go in the stitch stage, and no
+tie net of B5 holds one.

@@ -15,19 +15,14 @@ straps and its ten supply taps. The abstract blocks every layer that the
 block uses over the whole die, so the chip routes nothing over the block and
 meets its supply at the taps alone.
 
-The figures in these notes come from four runs, and those of version 2
-from a fifth, W6, the whole sign-off of E2. R17 is the routed layout
-that the flow at commit a552b6a builds. W3 is the whole sign-off of R17 at
-that commit, with the activity of the sustained workload. E0, the ECO's
-before-run, is the IR ECO's own sign-off configuration applied to R17
-itself, power and IR checks only, with the power virus's activity. W5 is the
-whole sign-off of the IR ECO's layout E1 (``make ir-eco`` on R17) with the
-same configuration.
-
-Version 2 of the block, the layout E2, adds the register ``QUAL_MIN`` as an
-ECO on E1 (section Version 2). Its ports, pins, outline, taps and clock
-tree are those of E1, so every figure of these notes that is not given for
-E2 holds for it too.
+The figures in these notes come from the base layout B5 of release 2.0 and
+its two whole sign-off runs, W7 at the workload's activity and W8 at the
+power virus's, unless a table names an earlier run. B5 is built from the RTL
+of version 2 (section Versions). It keeps the outline, pins, pin order and
+taps of the layouts of releases 1.0 and 1.1 (R17, E1 and E2), and nothing in
+the chip's frame changed: the abstract of B5 and that of release 1.1, built
+from its commit, agree in outline and in the layer and rectangle of every
+pin and tap (run F1, ``make frame-check``).
 
 The outline is given in the following table.
 
@@ -49,8 +44,10 @@ Pin placement
 
 The pins lie by interface on three edges, as in the following table. The
 north edge holds supply taps only. Within each group the order of the bits is
-the pin placer's and is given exactly by the abstract and by the routed DEF
-(``build/flow/final.def``). Positions are pin centres in um.
+given exactly by the abstract and by the routed DEF
+(``build/flow/final.def``). From release 2.0 every pin is fixed from a plan
+generated from release 1.1's abstract, so the places are those of release
+1.1. Positions are pin centres in um.
 
 =====  ======  ==========================================  =====  ======================
 Edge   Layer   Group, in order along the edge              Pins   Span
@@ -107,15 +104,15 @@ after it, and toggles every cycle from then on (Vierzon-MSP ports and
 registers, section Transfers).
 
 The insertion delay of the ``clk`` tree, from the port to the clock pins of
-the 15,878 flops of ``clk`` and ``clk_axi``, is given in the following table
-(``make clock-skew`` on R17).
+the 15,976 flops of ``clk`` and ``clk_axi``, spare flops included, is given
+in the following table (``make clock-skew`` on B5).
 
 =========================  ===========  ===========  ===========
 Corner                     Minimum      Mean         Maximum
 =========================  ===========  ===========  ===========
-slow, 1.08 V, 125 C        2.715 ns     2.870 ns     3.077 ns
-typical, 1.20 V, 25 C      1.798 ns     1.898 ns     2.037 ns
-fast, 1.32 V, -40 C        1.272 ns     1.342 ns     1.457 ns
+slow, 1.08 V, 125 C        2.558 ns     2.709 ns     2.995 ns
+typical, 1.20 V, 25 C      1.675 ns     1.774 ns     1.961 ns
+fast, 1.32 V, -40 C        1.165 ns     1.240 ns     1.373 ns
 =========================  ===========  ===========  ===========
 
 Resets
@@ -147,7 +144,7 @@ TAP and MBIST
 -------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and the IDCODE
-0x14D53001. The memory BIST runs March C- at 160 MHz on the SRAMs of the
+0x34D53001 (section Versions). The memory BIST runs March C- at 160 MHz on the SRAMs of the
 selected groups and is started from the TAP as follows.
 
 1. Clear ``CTRL.RUN`` and wait for ``STATUS.IDLE``. No AXI table access may be
@@ -174,25 +171,98 @@ tester drives ``clk`` at 20 MHz and holds ``test_mode`` and ``scan_en`` high.
 ``scan_en`` then opens the AXI clock gate, so chain 5 shifts on ``clk`` too,
 and holds both memory enables of every SRAM low. In the functional and MBIST
 modes the chip must hold ``test_mode`` and ``scan_en`` low. The chain lengths
-of R17 (``build/flow/reports/scan_chains.rpt``) are given in the following
+of B5 (``build/flow/reports/scan_chains.rpt``) are given in the following
 table.
 
 ============  =====  =====  ====================================================
 Clock         Flops  Count  Chains
 ============  =====  =====  ====================================================
-``clk``       509    13     0, 2, 3, 8, 11, 13, 16, 19, 20, 23, 24, 25, 27
-``clk``       508    18     1, 4, 6, 7, 9, 10, 12, 14, 15, 17, 18, 21, 22, 26,
-                            28, 29, 30, 31
+``clk``       509    17     0, 1, 3, 4, 8, 11, 13, 14, 17, 18, 19, 21, 23, 24,
+                            25, 26, 27
+``clk``       508    14     2, 6, 7, 9, 10, 12, 15, 16, 20, 22, 28, 29, 30, 31
 ``clk_axi``   117    1      5
 ============  =====  =====  ====================================================
 
-The 15,878 flops take 509 shift cycles to load, or 25.45 us at 20 MHz. The
+The 15,882 flops take 509 shift cycles to load, or 25.45 us at 20 MHz. The
 order of every chain, one flop a line, is written by the stitch stage to
 ``build/flow/reports/scan_order.txt``. It is not among the hand-off files.
-In E2 the four flops of ``QUAL_MIN`` lengthen chains 12, 15, 17 and 21 to
-509 flops, so 17 chains hold 509 and 14 hold 508. The 15,882 flops still
-load in 509 shift cycles. E2's chain report and order are
-``build/qual_min_eco/reports/scan_chains.rpt`` and ``scan_order.txt``.
+The spare flops are outside the chains (section Spare cells).
+
+Spare cells
+-----------
+
+B5 holds 91 clusters of spare cells for metal-only ECOs, 1,103 cells whose
+names begin with ``spare_``. A cluster holds a scan flop
+(``sg13g2_sdfrbpq_1``) on ``clk``, a 2:1 mux, two 2-input NANDs, two 2-input
+NORs, an inverter, a ``sg13g2_buf_4``, three tie-low cells and one open
+tie-high. The three clusters in the CSR add a flop on ``clk_axi`` and the
+three in the TAP a flop on ``tck``. Every input is tied low, the flops'
+``RESET_B`` included, so a spare flop holds 0, and every output is open. The
+spare flops are sinks of their clock trees, so an ECO that takes one changes
+no tree, and they are outside the scan chains, so such a flop is not
+scan-tested.
+
+A metal-only ECO takes cells of the nearest cluster. It cuts the tie wire
+of each input that it uses and wires the input to its new net, and wires
+the output to its loads. A flop with a load enable is the spare flop alone:
+its scan enable (``SCE``) takes the enable, its scan input (``SCD``) the
+data and its ``D`` its own ``Q``; its ``RESET_B`` goes to the reset net of
+its neighbours. The open tie-high gives a constant 1.
+
+The clusters are given in the following table, with the centre of their
+cells in um. The table is generated by ``scripts/spare_cells_picture.py``
+(``--table``) from B5's final DEF and is not edited by hand.
+
+================  =========  =========  =====  ================  =========  =========  =====
+Cluster           x          y          Cells  Cluster           x          y          Cells
+================  =========  =========  =====  ================  =========  =========  =====
+spare_grid00         139.96     109.93     12  spare_grid46         770.56   1,111.01     12
+spare_grid01       2,660.84     111.20     12  spare_grid47         980.52   1,112.27     12
+spare_grid02         140.68     310.28     12  spare_grid48       1,190.13   1,110.78     14
+spare_grid03         350.92     310.59     12  spare_grid49       1,400.88   1,111.00     12
+spare_grid04         559.72     310.59     12  spare_grid50       1,609.32   1,111.32     12
+spare_grid05         770.56     310.90     12  spare_grid51       1,819.84   1,112.26     12
+spare_grid06         980.32     310.28     12  spare_grid52       2,029.60   1,111.32     12
+spare_grid07       1,191.08     309.96     12  spare_grid53       2,240.88   1,111.63     12
+spare_grid08       1,400.40     310.27     12  spare_grid54       2,450.32   1,114.16     12
+spare_grid09       1,610.36     309.96     12  spare_grid55       2,660.12   1,110.38     12
+spare_grid10       1,820.52     310.27     12  spare_grid56         140.64   1,309.14     12
+spare_grid11       2,030.28     311.54     12  spare_grid57         350.56   1,308.20     12
+spare_grid12       2,239.52     309.33     12  spare_grid58         560.52   1,307.57     12
+spare_grid13       2,450.32     310.59     12  spare_grid59         770.20   1,308.51     12
+spare_grid14       2,660.20     310.59     12  spare_grid60         980.36   1,308.51     12
+spare_grid15         140.32     509.99     12  spare_grid61       1,189.08   1,307.88     12
+spare_grid16         350.20     512.19     12  spare_grid62       1,400.68   1,308.51     12
+spare_grid17         560.04     509.99     12  spare_grid63       1,610.48   1,307.57     12
+spare_grid18         771.00     510.93     12  spare_grid64       1,820.88   1,306.94     12
+spare_grid19         980.44     510.62     12  spare_grid65       2,030.88   1,308.51     12
+spare_grid20       1,191.88     509.67     12  spare_grid66       2,240.84   1,307.25     12
+spare_grid21       1,400.52     512.82     12  spare_grid67       2,450.40   1,307.88     12
+spare_grid22       1,609.92     507.46     12  spare_grid68       2,660.16   1,307.88     12
+spare_grid23       1,821.44     510.62     12  spare_grid69         140.32   1,508.22     12
+spare_grid24       2,031.00     509.36     12  spare_grid70         350.56   1,506.64     12
+spare_grid25       2,240.84     510.62     12  spare_grid71         561.04   1,505.70     12
+spare_grid26       2,450.56     509.98     12  spare_grid72         770.08   1,508.53     12
+spare_grid27       2,660.80     509.36     12  spare_grid73         983.71   1,508.98     15
+spare_grid28         133.96     707.49     12  spare_grid74       1,190.20   1,507.59     12
+spare_grid29       2,659.00     710.64     12  spare_grid75       1,399.64   1,506.96     12
+spare_grid30         141.24     912.24     12  spare_grid76       1,611.32   1,507.90     12
+spare_grid31         350.20     912.55     12  spare_grid77       1,822.04   1,507.27     12
+spare_grid32         560.16     911.61     12  spare_grid78       2,030.04   1,507.90     12
+spare_grid33         770.04     910.03     12  spare_grid79       2,240.52   1,508.22     12
+spare_grid34         980.00     910.98     12  spare_grid80       2,450.12   1,507.28     12
+spare_grid35       1,190.04     910.98     12  spare_grid81       2,660.60   1,508.22     12
+spare_grid36       1,399.76     910.03     12  spare_csr82          520.76     335.55     13
+spare_grid37       1,609.12     909.09     12  spare_csr83          703.24     335.26     13
+spare_grid38       1,819.96     910.03     12  spare_csr84          607.20     515.24     13
+spare_grid39       2,029.52     912.87     12  spare_sort85       1,378.88     866.88     12
+spare_grid40       2,239.48     911.93     12  spare_sort86       1,757.00     865.62     12
+spare_grid41       2,449.12     911.30     12  spare_sort87       1,595.96   1,031.00     12
+spare_grid42       2,660.00     910.66     12  spare_tap88          637.70     208.48     13
+spare_grid43         140.64   1,111.63     12  spare_tap89          678.06     207.32     13
+spare_grid44         350.08   1,110.06     12  spare_tap90          652.17     267.80     13
+spare_grid45         560.20   1,109.74     12
+================  =========  =========  =====  ================  =========  =========  =====
 
 Supply
 ======
@@ -202,77 +272,65 @@ Taps
 
 Five VDD and five VSS taps sit on TopMetal2, at x = W/10, 3W/10, 5W/10,
 7W/10 and 9W/10 of the die width. Each is a 10 x 10 um pin on the outermost
-TopMetal2 strap of its net at the north or south edge. The chip must connect
-every tap. The taps are given in the following table, west to east along
-each edge, with the current that enters the block at each. The workload
-column is from W3, and the virus columns from E0 (the frozen layout) and W5
-(the ECO), all at the typical corner and averaged over the run's traffic
-window.
+TopMetal2 strap of its net at the north or south edge, at the same places
+as in releases 1.0 and 1.1. The chip must connect every tap. The taps are
+given in the following table, west to east along each edge, with the current
+that enters the block at each in W7 (workload) and W8 (power virus), at the
+typical corner and averaged over the run's traffic window.
 
-=====  =====  ==========  ==========  =============  ===========  ===========
-Net    Edge   x (um)      y (um)      Workload (mA)  Virus,       Virus,
-                                                     frozen (mA)  ECO (mA)
-=====  =====  ==========  ==========  =============  ===========  ===========
-VDD    north  270.670     1,655.500   29.16          42.25        44.60
-VSS    north  812.015     1,675.500   38.52          54.77        48.56
-VDD    north  1,353.360   1,655.500   32.96          46.85        52.30
-VSS    north  1,894.705   1,675.500   38.67          55.25        49.57
-VDD    north  2,436.050   1,655.500   28.31          41.29        44.08
-VSS    south  270.670     35.340      23.59          38.83        42.95
-VDD    south  812.015     15.340      30.53          51.32        46.48
-VSS    south  1,353.360   35.340      26.83          44.68        50.10
-VDD    south  1,894.705   15.340      28.91          49.78        44.27
-VSS    south  2,436.050   35.340      22.26          37.95        40.56
-=====  =====  ==========  ==========  =============  ===========  ===========
+=====  =====  ==========  ==========  =============  =============
+Net    Edge   x (um)      y (um)      Workload (mA)  Virus (mA)
+=====  =====  ==========  ==========  =============  =============
+VDD    north  270.670     1,655.500   29.70          43.55
+VSS    north  812.015     1,675.500   32.46          46.48
+VDD    north  1,353.360   1,655.500   34.93          50.94
+VSS    north  1,894.705   1,675.500   32.06          46.73
+VDD    north  2,436.050   1,655.500   29.08          43.95
+VSS    south  270.670     35.340      26.56          42.94
+VDD    south  812.015     15.340      27.11          45.80
+VSS    south  1,353.360   35.340      30.62          51.07
+VDD    south  1,894.705   15.340      25.21          43.37
+VSS    south  2,436.050   35.340      24.34          40.38
+=====  =====  ==========  ==========  =============  =============
 
-The five taps of a rail carry 149.9 mA at the workload (179.84 mW of
-instance power in W3's IR solve), 231.5 mA at the virus on the frozen layout
-(277.78 mW in E0) and 231.7 mA on the ECO (278.09 mW in W5, with the ECO's
-120 buffers). The ECO's wider TopMetal2 straps spread the current more
-evenly: the largest tap carries 22.6% of its rail against 23.9% before.
-These are averages and give no peak current.
-
-The sign-off's static solve makes each tap's box an ideal source at the
-supply voltage and writes the current of every grid segment. The current of
-a tap is the sum over the segments that leave its box, and
-``scripts/tap_currents.py`` computes it from the solve's output folder
-(``build/signoff/msp/ir`` for W3, ``build/ir_eco_before/ir`` for E0 and
-``build/signoff/msp_eco/ir`` for the ECO's sign-off). The script fails unless the five taps of a rail add up, within
-1%, to the instance power over 1.2 V. The sign-off places the middle taps of
-each edge at x = 812.01 and 1,894.70 um, 5 nm west of the pins.
+The five taps of a rail carry 146.0 mA at the workload (175.24 mW of
+instance power in W7's solve) and 227.6 mA at the virus (273.12 mW
+in W8). These are averages and give no peak current. The sign-off's static
+solve makes each tap's box an ideal source at the supply voltage, and
+``scripts/tap_currents.py`` sums the current of the grid segments that leave
+each box (``build/signoff/msp/ir`` and ``build/signoff/msp_eco/ir``). The
+script fails unless the five taps of a rail add up, within 1%, to the
+instance power over 1.2 V. The sign-off places the middle taps of each edge
+at x = 812.01 and 1,894.70 um, 5 nm west of the pins.
 
 Drop inside the block
 ---------------------
 
 The specification allows a static drop of 2% (24 mV) on each rail at the
-workload's power, and the IR ECO the same 2% at 1.25 times the virus's power,
-which is 1.6% (19.2 mV) at the virus power. The block is solved with ideal
-supplies at its taps, so the chip's grid up to the taps must stay within what
-the block leaves. The worst drops inside the block, read from the voltage
-tables of each solve, are given in the following table.
+workload's power, and the same 2% at 1.25 times the virus's power, which is
+1.6% (19.2 mV) at the virus power. The block is solved with ideal supplies
+at its taps, so the chip's grid up to the taps must stay within what the
+block leaves. The worst drops inside the block are given in the following
+table, with those of the earlier releases' layouts.
 
 =====================  =====  ================  ==========  ===================
 Run and activity       Rail   Worst drop        Limit       Left for the chip
 =====================  =====  ================  ==========  ===================
-W3, workload           VDD    8.19 mV (0.68%)   24 mV       15.81 mV
-W3, workload           VSS    9.21 mV (0.77%)   24 mV       14.79 mV
-E0, frozen, virus      VDD    13.06 mV (1.09%)  19.2 mV     6.14 mV
-E0, frozen, virus      VSS    13.49 mV (1.12%)  19.2 mV     5.71 mV
-W5, ECO, virus         VDD    8.12 mV (0.68%)   19.2 mV     11.08 mV
-W5, ECO, virus         VSS    8.28 mV (0.69%)   19.2 mV     10.92 mV
+W7, B5, workload       VDD    4.93 mV (0.41%)   24 mV       19.07 mV
+W7, B5, workload       VSS    4.70 mV (0.39%)   24 mV       19.30 mV
+W8, B5, virus          VDD    7.33 mV (0.61%)   19.2 mV     11.87 mV
+W8, B5, virus          VSS    7.11 mV (0.59%)   19.2 mV     12.09 mV
+W3, R17, workload      VDD    8.19 mV (0.68%)   24 mV       15.81 mV
+W3, R17, workload      VSS    9.21 mV (0.77%)   24 mV       14.79 mV
 W6, E2, virus          VDD    8.13 mV (0.68%)   19.2 mV     11.07 mV
 W6, E2, virus          VSS    8.29 mV (0.69%)   19.2 mV     10.91 mV
 =====================  =====  ================  ==========  ===================
 
-E2 adds 157 cells to E1 and draws 278.26 mW at the virus (W6). Its tap
-currents differ from E1's by 0.06 mA at most, so the ECO column of the
-table above holds for E2, and it leaves the chip's grid 10.91 mV.
-
-With the ECO the block takes at most 8.28 mV of the 19.2 mV that the virus
-may drop at 1.25 times its power, and leaves the chip's grid 10.92 mV up to
-the taps; the frozen layout leaves 5.71 mV. At the workload the frozen
-layout leaves 14.79 mV of 24 mV; the ECO, whose metal lies in parallel with the frozen grid and so lowers the drop for any load,
-was not solved at the workload.
+At the virus B5 takes at most 7.33 mV of the 19.2 mV and leaves the chip's
+grid 11.87 mV up to the taps, against 10.91 mV for E2, with no ECO. Its
+worst pins lie north of the middle SRAM row (VDD) and in the middle of the
+core (VSS). The west pin buffers, where E1's worst VSS pin lay, now have a
+VSS strap with stacks along the core edge.
 
 Timing views
 ============
@@ -337,20 +395,22 @@ come from a session of their own, so that two modes never add up. The timing
 views give every input an ideal driver, so that the chip counts its own
 driver once.
 
-Version 2
-=========
+Versions
+========
 
 Version 2 adds a minimum quality for the muons that the block sends. The
-register is given in the following table, with the two identity values that
-tell the versions apart.
+register and the two identity values that tell the parts apart are given in
+the following table.
 
 ============  ========  ====  =====  ==============================================
 Register      Offset    Type  Reset  Fields
 ============  ========  ====  =====  ==============================================
 ``QUAL_MIN``  0x2C      RW    0      [3:0] lowest quality that is sent; version 1
                                      answers DECERR here
-``ID``        0x00      RO           0x4D53020C (version 2), was 0x4D53010C
-IDCODE        TAP 0001               0x24D53001 (version 2), was 0x14D53001
+``ID``        0x00      RO           0x4D53020C in releases 1.1 and 2.0,
+                                     0x4D53010C in release 1.0
+IDCODE        TAP 0001               0x34D53001 in release 2.0, 0x24D53001 in
+                                     release 1.1, 0x14D53001 in release 1.0
 ============  ========  ====  =====  ==============================================
 
 A candidate whose quality is below ``QUAL_MIN`` is not sent, and its word
@@ -358,73 +418,71 @@ is a null word. At 0 or 1 the block sends what version 1 sends, so software
 of version 1 runs unchanged, and it may set the register at any time. A
 write applies to every crossing whose beat 0 is sampled at most 20 ``clk``
 edges before the edge at which the write takes effect, or after it, and to
-no earlier crossing, so no crossing sees two values. The latency stays 28 cycles. The four
-``QUAL_MIN`` flops are scanned (section Scan).
+no earlier crossing, so no crossing sees two values. The latency stays 28
+cycles. Software sees the same function in releases 1.1 and 2.0, so ``ID``
+is the same, and a tester tells the parts apart by the IDCODE.
 
-E2 is built by ``make qual-min-eco`` from E1's routed database, with the
-patches of ``eco/qual_min/`` applied to a copy of the sources by ``make
-qual-min-src``. It keeps every cell of E1 in its place, E1's clock tree,
-pins and outline, and adds 157 cells near the register block and the sort.
+Release 1.1 made version 2 as an ECO (E2) on release 1.0's IR ECO layout E1.
+Release 2.0 builds version 2 from its RTL as the base layout B5 in the same
+frame, with the IR ECO's straps in its grid from the start.
 
 Databases and hand-off
 ======================
 
-Frozen layout and ECO
----------------------
+Base layout
+-----------
 
-The frozen database is the flow's final layout in ``build/flow`` (R17),
-which ``make final`` rebuilds from synthesis and ``make gds`` merges into
-``final.gds``. The IR ECO (``make ir-eco``) is a script on that routed
-database: it reads the frozen ``final.odb`` and the pin voltages of E0
-(``make ir-eco-before``), adds supply straps and vias, reroutes the signal
-nets that the new metal meets, repairs timing with new buffers, and writes
-``build/ir_eco/final.*``; ``make ir-eco-gds`` merges its GDS. It keeps the
-logic, placement, clock tree, pins, pin order and outline of the frozen
-layout, which ``signoff/msp_eco.toml`` checks, so the pins and taps of these
-notes hold for both databases. Each is signed off with its own
-configuration: the frozen layout with ``signoff/msp.toml`` at the workload's
-activity, the ECO with ``signoff/msp_eco.toml`` at the virus's.
-The minimum-quality ECO (``make qual-min-eco``) is a script on the IR
-ECO's routed database: it reads ``build/ir_eco/final.odb``, adds the cells
-of version 2 by name, routes the new and changed nets, repairs timing and
-antennas on its own cells, and writes ``build/qual_min_eco/final.*``; ``make
-qual-min-gds`` merges its GDS. It is signed off with ``signoff/msp_qmin.toml``
-at the virus's activity, against the IR ECO's limits, with its design and
-bench taken from the patched copy. ``make signoff`` rebuilds all three
-layouts from a clean checkout, with their hand-offs, and runs the three
-sign-offs. E2 is the database to integrate.
+The database is the flow's final layout in ``build/flow`` (B5), which
+``make final`` rebuilds from synthesis and ``make gds`` merges into
+``final.gds``. It is signed off with ``signoff/msp.toml`` at the workload's
+activity and ``signoff/msp_eco.toml`` at the virus's, against the IR ECO
+limits of release 1.0. ``make signoff`` rebuilds it from a clean checkout,
+with its hand-off views, and runs both.
 
 Hand-off files
 --------------
 
-``make handoff`` writes the views of the frozen layout into
-``build/flow/handoff/``, those of the IR ECO into ``build/ir_eco/handoff/``
-and those of E2 into ``build/qual_min_eco/handoff/``. Each folder holds the merged layout
-(``msp.gds``), the abstract (``msp.lef``), the netlist without fill cells
-(``msp.v``), a Liberty view and parasitics for each corner
+``make handoff`` writes the views into ``build/flow/handoff/``: the merged
+layout (``msp.gds``), the abstract (``msp.lef``), the netlist without fill
+cells (``msp.v``), a Liberty view and parasitics for each corner
 (``msp_slow.lib``, ``msp_slow.spef`` and the same for ``typ`` and
 ``fast``), the constraints of each mode and the checksum list
 ``SHA256SUMS``, as the specification describes them (Vierzon-MSP muon sector
-processor core, section Hand-off views). The frozen folder also holds
-``msp_virus_activity.tcl``, the switching activity of every net and pin in
-the virus's traffic window as E0's netlist run counted it, for the chip's
-own drop analysis; on the ECO's netlist it leaves only the 120 added buffers
-without activity. The abstract is the same for both, since it blocks every
-layer over the whole die.
+processor core, section Hand-off views). The virus's activity is not among
+the views of release 2.0.
 
 Checksums
 ---------
 
 ``make handoff`` lists the SHA-256 checksum of every view in
-``SHA256SUMS`` of each folder. Release 1.0 is commit 05b4d20, and its
+``SHA256SUMS``. The views of B5 as W7 and W8 read them, built at 008c057
+(not yet by a release run), are:
+
+::
+
+  87f84a6e8ab08f8d47d5b879018fd7b02d6921ef76c7fc9ef89a1eae108f3a79  msp.gds
+  9d241573a53e054fb77c99571e9d14c069c4be078fc3672fc0b91b6995a9b356  msp.lef
+  3f8d8a80c3c2b3ebd81912b9dd2cd0ce344909337d7282970c9f090ca0bde072  msp.v
+  fa877cbf15ef25c70ab4509155191e4863af8c041f0e4e874c02e8384b1f2c91  msp_slow.lib
+  a0830701ade4c1ed6d444475a5f85577e0bd0bc38bd0d747d560178e3664f3b0  msp_slow.spef
+  82f495454a1d8df61438ee181aa0088faadde9249a9b3b030965fcf1c6cb7cc1  msp_typ.lib
+  8dd60c3f502665dec6a48c69c5421faad23260def795ae017d0dd9e796e3819d  msp_typ.spef
+  0eb9f2fd210f81e18a408c0e6f8630a76975f3bc15e8290361f37becf6d8d8ae  msp_fast.lib
+  e2d8f6ebe9d91b08a9bd19d175c7a561ad6f3f56839d393c230cd8a3020197ae  msp_fast.spef
+  ea1b03468feb124c2bfa9d87cba1f5182bf0da13038c6ffa7ee967447be15be6  msp_func.sdc
+  82a3c8cf46a2529885dfcb893b06f6800aaf48d472cc1b62988e3a8b47e8e33e  msp_shift.sdc
+  ea1b03468feb124c2bfa9d87cba1f5182bf0da13038c6ffa7ee967447be15be6  msp_mbist.sdc
+
+The lists of the earlier releases follow. Release 1.0 is commit 05b4d20, and its
 release run (REL, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout) wrote the first two lists below; these checksums identify the
 delivered views. Release 1.1 is commit 1626237, and its release run REL2
-wrote the same two lists again and the third, E2's, which is the layout to
-integrate. The merged GDS carries no time stamps, so merging the same DEF again
+wrote the same two lists again and the third, E2's, which was the layout to
+integrate up to release 2.0. The abstract of all three is the one that run
+F1 built again from release 1.1's commit and compared with B5's. The merged GDS carries no time stamps, so merging the same DEF again
 gives the same bytes, as the ECO's GDS did when merged twice.
 
-Frozen layout, ``build/flow/handoff/SHA256SUMS``:
+Release 1.0 and 1.1, frozen layout R17, ``build/flow/handoff/SHA256SUMS``:
 
 ::
 
@@ -442,7 +500,7 @@ Frozen layout, ``build/flow/handoff/SHA256SUMS``:
   91f77f9544f416fdca8ede75a96604d3282504876259421c6ffa1f6581713225  msp_mbist.sdc
   6df675794d985584c5afef13d97e90da37b2af4df34b7e4a4332b8f626167603  msp_virus_activity.tcl
 
-IR ECO, ``build/ir_eco/handoff/SHA256SUMS``:
+Release 1.0 and 1.1, IR ECO E1, ``build/ir_eco/handoff/SHA256SUMS``:
 
 ::
 
@@ -459,7 +517,7 @@ IR ECO, ``build/ir_eco/handoff/SHA256SUMS``:
   19b505efe15e4c16ccbb951bc86f432b1e0028489abe164dddd7e5f756bddeb1  msp_shift.sdc
   91f77f9544f416fdca8ede75a96604d3282504876259421c6ffa1f6581713225  msp_mbist.sdc
 
-E2, ``build/qual_min_eco/handoff/SHA256SUMS``, from the release run REL2 of
+Release 1.1, E2, ``build/qual_min_eco/handoff/SHA256SUMS``, from the release run REL2 of
 release 1.1, which also repeated every checksum above:
 
 ::

@@ -382,6 +382,141 @@ figures.
      - n/a
      - 0 (router and GDS)
      - 69.1% / 69.2% / 69.2%
+   * - G1
+     - working tree after 45b8a24, first base plan (grid, ties, spares, pins of the frame), reserves 10% on Metal4 to TopMetal1
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 3,170
+     - not routed
+     - 70%
+   * - G2
+     - G1 with no TopMetal1 reserve
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 705
+     - not routed
+     - 70%
+   * - G3
+     - G2 with no stacks on the east edge strap beside the middle row
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 527
+     - not routed
+     - 70%
+   * - G4
+     - G3 with 5% on Metal4
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 178
+     - not routed
+     - 70%
+   * - G5
+     - G4 with 64.32 um channels in the middle SRAM row
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 59
+     - not routed
+     - 70%
+   * - G6
+     - G5 with 5% of Metal2 over the SRAM rows, halos and channels
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 35
+     - not routed
+     - 70%
+   * - B0
+     - working tree after 45b8a24, base plan as G4 with 5% on Metal5
+     - repair rounds, routed
+     - +0.007
+     - 0.000
+     - +0.077
+     - 134
+     - 0 (router), 9 tie nets over the bounds
+     - 70%
+   * - B1
+     - B0 with far tie pins retied
+     - repair rounds, routed
+     - -0.047
+     - -0.099
+     - +0.076
+     - 416
+     - 0 (router)
+     - 70%
+   * - B2
+     - B1 with clock buffers on SRAM read registers ahead of their macro
+     - repair rounds, routed
+     - +0.056
+     - 0.000
+     - +0.074
+     - 389
+     - 0 (router), 0 tie nets over
+     - 70%
+   * - B3
+     - B2 with supply pins of the retied ties joined at once
+     - repair rounds, routed; DEF equal to B2's
+     - +0.056
+     - 0.000
+     - +0.074
+     - 389
+     - 0 (router)
+     - 70%
+   * - B4
+     - B3 as G6
+     - repair rounds, routed
+     - +0.051
+     - 0.000
+     - +0.087
+     - 35
+     - 0 (router), 6 tie nets over
+     - 70%
+   * - B5
+     - 81d83bd, B4 with spare pins and emptied ties in the retie step
+     - repair rounds, routed, GDS; base layout of release 2.0
+     - +0.065
+     - 0.000
+     - +0.084
+     - 33
+     - 0 (router), 0 tie nets over
+     - 70%
+   * - W7
+     - whole sign-off of B5 with signoff/msp.toml, workload (008c057)
+     - sign-off, all modes and corners, SIGNOFF PASS
+     - +0.135
+     - 0.000
+     - +0.098
+     - 33
+     - 0 (router and GDS, main rules)
+     - 69.7%
+   * - W8
+     - whole sign-off of B5 with signoff/msp_eco.toml, power virus (008c057)
+     - sign-off, all modes and corners, SIGNOFF PASS, drop 0.611%
+     - +0.135
+     - 0.000
+     - +0.098
+     - 33
+     - 0 (router and GDS, main rules)
+     - 69.7%
+   * - C11
+     - 008c057, .ci/run in a clean clone (821 s)
+     - CI, routed; final DEF equal to B5's
+     - n/a
+     - n/a
+     - n/a
+     - 33
+     - 0 (router)
+     - 70%
 
 Records
 =======
@@ -397,3 +532,4 @@ The runs that decided something have a record each:
 - ``007_exceptions.rst``: the comparison with the RTL without an exception, the layouts R10 to R17, the slews of the flow against the sign-off's, the whole sign-off W3, and the sign-off at the head (W4, W4b).
 - ``008_ir_eco.rst``: the power virus (V1), the drop before the IR ECO (E0), the ECO (E1), its whole sign-off W5, and the release run REL of release 1.0.
 - ``009_qual_min_eco.rst``: the minimum-quality ECO (its review, trials Q1 to Q6 and layout E2), its whole sign-off W6, the bench sweeps added to release 1.0, and the release run of release 1.1.
+- ``010_base_2_0.rst``: version 2 folded into the sources, the base layout of release 2.0 (its review, trials G1 to G6, layouts B0 to B5), its whole sign-off runs W7 and W8, the frame comparison F1 and the trials S3 and S4.
