@@ -157,7 +157,8 @@ ended SIGNOFF PASS with 29 checks (also not applicable: faults, which only
 layout is the same in both, so their timing, electrical, routing, DRC and
 LVS items agree, and they differ in activity, power and drop. CI's clean
 clone of 008c057 (run C11, 821 s beside W7) rebuilt B5's final DEF byte for
-byte.
+byte, and so did CI at e36a0e5 (C12, 547 s), after the IR ECO stage and its
+tool option left the branch.
 
 The figures of B5 against release 1.1's E2 (W6) are given in the following
 table.
@@ -282,4 +283,3 @@ Not run or open
 - The global route of B5 ends 33 tracks over the adjusted capacity
   (``signoff/pending``, ``routed_overflow``).
 - The kit's extra DRC rules were not run on B5's GDS.
-- CI was not run on the head commit in this session.

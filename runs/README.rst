@@ -517,6 +517,15 @@ figures.
      - 33
      - 0 (router)
      - 70%
+   * - C12
+     - e36a0e5, .ci/run in a clean clone (547 s)
+     - CI, routed; final DEF equal to B5's
+     - n/a
+     - n/a
+     - n/a
+     - 33
+     - 0 (router)
+     - 70%
 
 Records
 =======
