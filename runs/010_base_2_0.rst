@@ -279,7 +279,8 @@ Not run or open
 ===============
 
 - The release run of 2.0 from a clean checkout was not made in this
-  session, so release 2.0 is not signed off.
+  session, so release 2.0 is not signed off. It was made later (REL3,
+  record 011), as was the run of the extra DRC rules (X1).
 - The global route of B5 ends 33 tracks over the adjusted capacity
   (``signoff/pending``, ``routed_overflow``).
 - The kit's extra DRC rules were not run on B5's GDS.

@@ -526,6 +526,60 @@ figures.
      - 33
      - 0 (router)
      - 70%
+   * - O1 to O19
+     - working-tree copies of the flow after 0ee6f64: stacks, channels, middle row places, TopMetal1 over the row, reserves, router rounds (record 011)
+     - global route after the repair round
+     - n/a
+     - n/a
+     - n/a
+     - 8 to 4,520 (best O16, 8)
+     - not routed
+     - 70%
+   * - REL3
+     - 0ee6f64, release 2.0 (make signoff SIGNOFF_FLAGS=--release, clean checkout)
+     - two sign-offs, all modes and corners, SIGNOFF PASS for msp and msp_eco; final DEF equal to B5's
+     - +0.135
+     - 0.000
+     - +0.098
+     - 33
+     - 0 (router and GDS, main rules)
+     - 69.7%
+   * - K1
+     - 0ee6f64, clock arrivals of REL3's layout on the sign-off's slow parasitics, read registers apart (record 011)
+     - analysis of the routed layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - X1
+     - 0ee6f64, make drc-extra in REL3's clone (signoff/msp_extra.toml --only drc)
+     - DRC of the release GDS with the kit's extra rules, 862 rules, 78 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (GDS, extra rules)
+     - n/a
+   * - D1
+     - 0ee6f64, the kit's density rules once on the release GDS (a copy of signoff/msp_extra.toml with density on, not committed)
+     - density rules, DRC FAIL: Activ and Metal1 to Metal5 under their minima, no fill in the block
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10 density rules fail
+     - n/a
+   * - C13
+     - clean clone of the tree of record 011 before its extra DRC lines, .ci/run (552 s)
+     - CI, routed; final DEF equal to B5's
+     - n/a
+     - n/a
+     - n/a
+     - 33
+     - 0 (router)
+     - 70%
 
 Records
 =======
@@ -542,3 +596,4 @@ The runs that decided something have a record each:
 - ``008_ir_eco.rst``: the power virus (V1), the drop before the IR ECO (E0), the ECO (E1), its whole sign-off W5, and the release run REL of release 1.0.
 - ``009_qual_min_eco.rst``: the minimum-quality ECO (its review, trials Q1 to Q6 and layout E2), its whole sign-off W6, the bench sweeps added to release 1.0, and the release run of release 1.1.
 - ``010_base_2_0.rst``: version 2 folded into the sources, the base layout of release 2.0 (its review, trials G1 to G6, layouts B0 to B5), its whole sign-off runs W7 and W8, the frame comparison F1 and the trials S3 and S4.
+- ``011_release_2_0.rst``: the release run REL3 of release 2.0, the kit's extra DRC rules on its GDS (X1), its density (D1), the trace of its clock skew (K1), CI run C13 and the trials O1 to O19 on the global route overflow.
