@@ -15,9 +15,13 @@ straps and its ten supply taps. The abstract blocks every layer that the
 block uses over the whole die, so the chip routes nothing over the block and
 meets its supply at the taps alone.
 
-The figures in these notes come from the base layout B5 of release 2.0 and
-its two whole sign-off runs, W7 at the workload's activity and W8 at the
-power virus's, unless a table names an earlier run. B5 is built from the RTL
+The figures in these notes come from the base layout B5 of release 2.0
+(commit 0ee6f64) and its two whole sign-off runs, W7 at the workload's
+activity and W8 at the power virus's, unless a table names an earlier run.
+The release run REL3, from a clean checkout of 0ee6f64, rebuilt B5 byte for
+byte and repeated these figures. Release 2.0 is not signed off: its global
+route ends 33 tracks over the adjusted capacity, which stays open, while its
+detailed route, DRC and LVS are clean. B5 is built from the RTL
 of version 2 (section Versions). It keeps the outline, pins, pin order and
 taps of the layouts of releases 1.0 and 1.1 (R17, E1 and E2), and nothing in
 the chip's frame changed: the abstract of B5 and that of release 1.1, built
@@ -451,12 +455,27 @@ cells (``msp.v``), a Liberty view and parasitics for each corner
 processor core, section Hand-off views). The virus's activity is not among
 the views of release 2.0.
 
+Fill and density
+----------------
+
+The block's GDS carries no metal or active fill, only the filler cells of
+its rows. Its density is below the kit's minima, checked once on the
+release GDS with the SRAMs as black boxes (run D1): Activ 33.62% (35% to
+55%), Metal1 31.06%, Metal2 15.87%, Metal3 24.32%, Metal4 18.33% and
+Metal5 19.25% (35% to 60% each); GatPoly 17.45%, TopMetal1 27.81% and
+TopMetal2 42.85% meet theirs. The chip's fill step must fill the block's
+area in the merged GDS, on Activ, GatPoly and Metal1 to Metal5, keeping the
+kit's spacing to the block's shapes. The abstract blocks every layer over
+the die, so a fill step that reads the abstract in place of the GDS leaves
+the block's area empty.
+
 Checksums
 ---------
 
 ``make handoff`` lists the SHA-256 checksum of every view in
-``SHA256SUMS``. The views of B5 as W7 and W8 read them, built at 008c057
-(not yet by a release run), are:
+``SHA256SUMS``. The views of release 2.0 (commit 0ee6f64, layout B5), as W7
+and W8 read them at 008c057 and as the release run REL3 built them again
+from a clean checkout of 0ee6f64, are:
 
 ::
 
