@@ -30,7 +30,7 @@ include tools/tools.mk
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 STAGE_DEPS  = flow/settings.tcl flow/open.tcl flow/ties.tcl tools/layout_options.tcl $(CONSTRAINTS)
 
-.PHONY: all ci synth floorplan taps scan pdn place stitch detail cts groute route eco final gds handoff reports picture check sim reset-x equiv equiv-final scan-shift scan-shift-broken ci-sources ci-layout ir-map slew-compare signoff clean
+.PHONY: all ci synth floorplan taps scan pdn place stitch detail cts groute route-crossings route eco final gds handoff reports picture check sim reset-x equiv equiv-final scan-shift scan-shift-broken ci-sources ci-layout ir-map slew-compare signoff clean
 
 all: reports check
 
@@ -131,6 +131,12 @@ $(FLOW_DIR)/handoff/msp_%.sdc: $(FLOW_DIR)/final.v flow/handoff_sdc.tcl $(STAGE_
 # Global route alone, to judge congestion and timing before detailed routing.
 groute: $(FLOW_DIR)/cts.odb
 	ROUTE_GLOBAL_ONLY=1 $(call run_layout,flow/route.tcl,$(FLOW_DIR)/groute.log)
+
+# Routes across the middle SRAM row in the global route: nets with pins on
+# both sides, guides across the row by zone and layer, channel use.
+route-crossings: $(FLOW_DIR)/groute.odb
+	$(call run_layout,scripts/route_crossings.tcl,$(FLOW_DIR)/route_crossings.log)
+	@cat $(FLOW_DIR)/reports/route_crossings.rpt
 
 reports: $(FLOW_DIR)/reports/placed_summary.rpt
 

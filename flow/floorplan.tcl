@@ -51,8 +51,16 @@ initialize_floorplan -site CoreSite \
 
 # The kit's own tracks miss the cell grid. These follow the site width across
 # and a ninth of the row height upward, which the cell pins sit on.
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+foreach layer {Metal1 Metal2 Metal4} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+# Metal3 and Metal5 run half a pitch off the rails. A via stack on a rail,
+# 0.29 um tall on these layers, then closes the two tracks beside the rail
+# instead of the one on it and its two neighbours; the bands of logic between
+# the SRAM rows are short of horizontal tracks at the columns of stacked
+# straps (record 012).
+foreach layer {Metal3 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
 }
 # TopMetal1 wires of the least width need 3.28 um from centre to centre, which
 # the kit's 2.28 um pitch does not give, so its tracks are set wider.

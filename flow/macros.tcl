@@ -53,16 +53,26 @@ set sram_channel [snap_up 40.0 0.0 $site_width]
 set sram_halo    40.0
 
 # Every route between the north and south halves crosses the middle row,
-# through its channels, the zones beside it or TopMetal1 over its macros. Its
-# channels are 64 um wide, at the cost of the zones beside it, because the
-# channels hold no cell and the global route overflowed there with 40 um.
-set middle_channel [snap_up 64.0 0.0 $site_width]
+# through its channels, the zones beside it or TopMetal1 over its macros.
+# The channels hold no cell, and their Metal2 and Metal4 carry a wire on
+# more tracks than the zones beside them, which hold the cells of the links
+# and the sort. In release 1.0 (40 um) and in B5 (64.32 um) they ran full
+# over their length and overflowed at their walls; at 87.36 um their use fell
+# to 67 to 89% but for the westmost (record 012). The macros stand at a pitch
+# of 70 router cells of 7.2 um (channels of 87.36 um), each 0.6 of a router
+# cell into its first column, so that neither wall of a channel leaves a
+# router column mostly over a macro.
+set router_cell    7.2
+set middle_pitch   [expr {70 * $router_cell}]
+set middle_channel [expr {$middle_pitch - $sram_width}]
+set middle_phase   [expr {9 * $site_width}]
 set row_channel [dict create 0 $sram_channel 1 $middle_channel 2 $sram_channel]
 set row_start {}
 foreach group {0 1 2} {
     set span [expr {5 * $sram_width + 4 * [dict get $row_channel $group]}]
     dict set row_start $group [snap_down [expr {$core_x0 + ($core_width - $span) / 2}] $core_x0 $site_width]
 }
+dict set row_start 1 [expr {round(([dict get $row_start 1] - $middle_phase) / $router_cell) * $router_cell + $middle_phase}]
 set row_span [expr {5 * $sram_width + 4 * $sram_channel}]
 set row_x0   [dict get $row_start 0]
 set row_x1   [expr {$row_x0 + $row_span}]
@@ -72,10 +82,13 @@ set row_x1   [expr {$row_x0 + $row_span}]
 set band_height [expr {($core_height - 3 * $sram_height - 4 * $sram_halo) / 3}]
 
 # Row 0 stands at the north edge with its pins facing south, rows 1 and 2 are
-# mirrored so that their pins face north, toward their units.
+# mirrored so that their pins face north, toward their units. Row 1 stands one
+# cell row above the even split of the height, where its south edge lies on a
+# router cell boundary (604.80 um), so that the router row below the macros
+# lies wholly in their halo.
 set row_y [dict create \
     0 [snap_down [expr {$core_y1 - $sram_height}] $core_y0 $row_height] \
-    1 [snap_up   [expr {$core_y0 + $sram_height + 2 * $sram_halo + $band_height}] $core_y0 $row_height] \
+    1 [expr {[snap_up [expr {$core_y0 + $sram_height + 2 * $sram_halo + $band_height}] $core_y0 $row_height] + $row_height}] \
     2 $core_y0]
 set row_orientation [dict create 0 R0 1 MX 2 MX]
 

@@ -45,7 +45,10 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 100.32 -offset
     -starts_with POWER
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top2_width -spacing $top2_spacing \
     -pitch $top2_pitch -offset $top2_offset -starts_with POWER
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# A stack from the rails to TopMetal1 is 4 cuts wide: one of 14 cuts closed
+# 12 tracks of Metal2 and of Metal4 at every rail under each strap, and the
+# global route of B5 overflowed in those router columns (records 011, 012).
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # ------------------------------------------------------------------------------
@@ -60,6 +63,43 @@ add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
+
+# With the middle row of layout B6 the grid builder also left short pieces of
+# TopMetal1, with their vias, in the row's channels under the TopMetal2
+# straps beside the row. The grid has no use for them, and the second straps
+# below stood against them, 0.74 um from one and over the vias of another
+# (record 012), so every TopMetal1 piece shorter than half the core goes,
+# with the vias within it.
+set tech [$block getTech]
+set top1 [$tech findLayer TopMetal1]
+set pieces 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set areas {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $top1} continue
+            if {[$box getDY] <= [$box getDX] || [$box getDY] >= [$core dy] / 2} continue
+            lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbSBox_destroy $box
+            incr pieces
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            lassign [$box getViaXY] x y
+            foreach area $areas {
+                lassign $area x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                    odb::dbSBox_destroy $box
+                    break
+                }
+            }
+        }
+    }
+}
+puts "short TopMetal1 pieces of the grid builder removed: $pieces"
 
 # ------------------------------------------------------------------------------
 #  Straps of the power virus
@@ -232,6 +272,48 @@ foreach net_name {VDD VSS} {
 }
 puts "second straps: $added on TopMetal1"
 
+# Stacks in a checkerboard. Each rail needs a stack only every 200.64 um: at
+# the power virus the cells draw about 0.35 uA a micron of rail on average,
+# and a Metal1 rail (0.31 ohm a micron) fed every 200.64 um drops about
+# 0.5 mV midway, against 0.15 mV when fed every 100.32 um. The first straps keep
+# their stacks on every other rail of their net, and from strap to strap on
+# the other half, so that each strap column closes the Metal2 to Metal5
+# tracks at every other rail of its net instead of at every one. The edge
+# straps keep all of theirs.
+set removed_stacks 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set positions {}
+    set by_position {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} { set via [$box getTechVia] }
+            lassign [$box getViaXY] x y
+            dict lappend by_position "$x $y" $box
+            if {[[$via getBottomLayer] getName] eq "Metal1"} {
+                dict lappend positions $x $y
+            }
+        }
+    }
+    set strap_index 0
+    foreach x [lsort -integer [dict keys $positions]] {
+        incr strap_index
+        if {$x == $west_x || $x == $east_x} continue
+        set rail_index 0
+        foreach y [lsort -integer -unique [dict get $positions $x]] {
+            incr rail_index
+            if {($rail_index + $strap_index) % 2 == 0} continue
+            foreach box [dict get $by_position "$x $y"] {
+                odb::dbSBox_destroy $box
+            }
+            incr removed_stacks
+        }
+    }
+}
+puts "stacks left out in the checkerboard: $removed_stacks"
+
 # TopMetal2 carries no signal, so each of its straps is doubled in width on
 # the side away from its partner of the other rail, with an array on each
 # TopMetal1 strap of its rail. The outermost straps, which hold the taps,
@@ -259,6 +341,105 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "TopMetal2 straps widened: $widened"
+
+# ------------------------------------------------------------------------------
+#  TopMetal1 over the middle SRAM row
+# ------------------------------------------------------------------------------
+
+# Metal2 and Metal4 cross the middle row only in its channels and in the zones
+# beside it, and TopMetal1 alone crosses its macros. The straps over a macro
+# there feed only the macro's Metal5 stripes, which keep a strap of each rail
+# at each end of the macro and one near its middle. The other straps over the
+# macro are cut between the TopMetal2 straps south and north of the row, with
+# their vias, so that their tracks serve the routes that cross the row.
+set middle_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == $middle_y0} {
+        lappend middle_macros [$inst getBBox]
+    }
+}
+set cut_y0 [expr {$middle_y0 - round(40.0 * $dbu)}]
+set cut_y1 [expr {$middle_y1 + round(40.0 * $dbu)}]
+# A cut ends outside the TopMetal2 straps, so that no strap loses part of an array.
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $top2} continue
+            if {[$box yMin] < $cut_y0 && [$box yMax] > $cut_y0} { set cut_y0 [$box yMax] }
+            if {[$box yMin] < $cut_y1 && [$box yMax] > $cut_y1} { set cut_y1 [$box yMin] }
+        }
+    }
+}
+set cuts {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set candidates {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $top1 || [$box getDY] < [$box getDX]} continue
+            if {[$box yMin] < $cut_y0 && [$box yMax] > $cut_y1} {
+                lappend candidates [list [box_centre_x $box] $swire $box [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    # Straps between the west end of the row and its east end are cut, but
+    # for the one of each rail nearest to a quarter and to three quarters of
+    # each macro's width, which feed its Metal5 stripes.
+    set span_x0 [tcl::mathfunc::min {*}[lmap macro $middle_macros {$macro xMin}]]
+    set span_x1 [tcl::mathfunc::max {*}[lmap macro $middle_macros {$macro xMax}]]
+    set keep {}
+    foreach macro $middle_macros {
+        foreach share {0.25 0.75} {
+            set target [expr {round([$macro xMin] + $share * ([$macro xMax] - [$macro xMin]))}]
+            lappend keep [lindex [lsort -integer -index 1 [lmap strap $candidates {
+                list [lindex $strap 0] [expr {abs([lindex $strap 0] - $target)}]}]] 0 0]
+        }
+    }
+    foreach strap $candidates {
+        lassign $strap x swire box strap_x0 strap_x1
+        if {$x in $keep || $strap_x0 < $span_x0 || $strap_x1 > $span_x1} continue
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $top1 $strap_x0 $y0 $strap_x1 $cut_y0 STRIPE
+        odb::dbSBox_create $swire $top1 $strap_x0 $cut_y1 $strap_x1 $y1 STRIPE
+        lappend cuts [list $net_name $strap_x0 $strap_x1]
+    }
+}
+set cut_vias 0
+foreach net_name {VDD VSS} {
+    set net_cuts [lmap cut $cuts {if {[lindex $cut 0] ne $net_name} continue; lrange $cut 1 2}]
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach via_box [$swire getWires] {
+            if {![$via_box isVia]} continue
+            lassign [$via_box getViaXY] vx vy
+            if {$vy <= $cut_y0 || $vy >= $cut_y1} continue
+            # The vias from the SRAM's Metal4 pins to its Metal5 stripes stay.
+            set via [$via_box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$via_box getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "Metal4" && [[$via getTopLayer] getName] eq "Metal5"} {
+                set over_macro 0
+                foreach macro $middle_macros {
+                    if {$vx > [$macro xMin] && $vx < [$macro xMax] && $vy > [$macro yMin] && $vy < [$macro yMax]} {
+                        set over_macro 1
+                    }
+                }
+                if {$over_macro} continue
+            }
+            foreach cut $net_cuts {
+                if {$vx > [lindex $cut 0] && $vx < [lindex $cut 1]} {
+                    odb::dbSBox_destroy $via_box
+                    incr cut_vias
+                    break
+                }
+            }
+        }
+    }
+}
+puts [format "TopMetal1 over the middle row: %d straps cut from %.2f to %.2f um, %d vias removed" \
+    [llength $cuts] [expr {$cut_y0 / $dbu}] [expr {$cut_y1 / $dbu}] $cut_vias]
 
 set top1_width 0
 foreach net_name {VDD VSS} {

@@ -202,10 +202,13 @@ puts "tie cells: [llength $leaves] tied pins on $tie_count tie cells, [llength [
 # to the pin, just beyond the halo. The others stay where the placement put them, since moving all 480 to the
 # pins crowded the middle row's pin edge (run R12). The detail stage legalizes
 # the moved cells. A pin whose net leads to anything but the wrapper's read
-# register keeps its cells where they are.
+# register keeps its cells where they are. The moved registers stand 51 um
+# from the macro, a router row beyond the SRAM ties at 41 um: at 44 um both
+# shared the router row above the middle row's halo, whose Metal2 ran over
+# capacity in trials O43 and O49 (record 012).
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-set read_halo [expr {round(44.0 * $dbu)}]
+set read_halo [expr {round(51.0 * $dbu)}]
 set moved 0
 set kept  0
 foreach macro [$block getInsts] {

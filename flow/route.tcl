@@ -16,8 +16,14 @@ source [file join [file dirname [info script]] layers.tcl]
 #  Global route
 # ------------------------------------------------------------------------------
 
+# The first route weighs no net by its slack. With timing weights the
+# critical nets took the direct routes, and trial O29 ended 7 tracks over
+# capacity, O31 without them 4 (record 012); the repair round below mends the
+# timing on the routes. The router writes the congestion report only when an
+# edge ends over its capacity, so the report is removed before each route, and
+# a route that leaves none ended with no edge over capacity.
 file delete -force $report_dir/groute_congestion.rpt
-global_route -congestion_iterations 100 -allow_congestion \
+global_route -congestion_iterations 100 -allow_congestion -critical_nets_percentage 0 \
     -congestion_report_file $report_dir/groute_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -39,6 +45,7 @@ repair_timing -hold -hold_margin 0.05
 source [file join [file dirname [info script]] ties.tcl]
 tie_far_pins 35.0 40.0
 detailed_placement
+file delete -force $report_dir/groute_congestion.rpt
 global_route -end_incremental
 
 estimate_parasitics -global_routing
@@ -46,22 +53,26 @@ report_wns -digits 3                  > $report_dir/groute_summary.rpt
 report_tns -digits 3                 >> $report_dir/groute_summary.rpt
 report_worst_slack -min -digits 3    >> $report_dir/groute_summary.rpt
 
-# The congestion report is written again at the end of the incremental route,
-# and its tracks over the adjusted capacity are the overflow that detailed
-# routing starts from.
-set congestion_file [open $report_dir/groute_congestion.rpt]
+# The congestion report of the incremental route, if it wrote one, gives the
+# tracks over the adjusted capacity that detailed routing starts from.
 set overflow 0
 set overflow_edges 0
 set entries 0
-foreach line [split [read $congestion_file] "\n"] {
-    if {[string match "violation type:*" $line]} {
-        incr entries
-    } elseif {[regexp {congestion:(\d+)} $line -> tracks]} {
-        incr overflow $tracks
-        incr overflow_edges
+if {[file exists $report_dir/groute_congestion.rpt]} {
+    set congestion_file [open $report_dir/groute_congestion.rpt]
+    foreach line [split [read $congestion_file] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr entries
+        } elseif {[regexp {congestion:(\d+)} $line -> tracks]} {
+            incr overflow $tracks
+            incr overflow_edges
+        }
+    }
+    close $congestion_file
+    if {$entries == 0} {
+        error "congestion report: written, but it names no edge"
     }
 }
-close $congestion_file
 if {$entries != $overflow_edges} {
     error "congestion report: $entries entries, $overflow_edges with a figure"
 }
