@@ -166,9 +166,11 @@ $(IMAGE_DIR)/routed.png: $(FLOW_DIR)/final.v flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
 
-$(IMAGE_DIR)/congestion.png: $(FLOW_DIR)/route.odb scripts/congestion_map.py
+$(IMAGE_DIR)/congestion.png: $(FLOW_DIR)/route.odb scripts/congestion_map.py scripts/congestion_use.tcl
 	@mkdir -p $(IMAGE_DIR)
-	python3 scripts/congestion_map.py $(FLOW_DIR)/groute.def $(FLOW_DIR)/reports/groute_congestion.rpt $@
+	$(call run_layout,scripts/congestion_use.tcl,$(FLOW_DIR)/congestion_use.log)
+	python3 scripts/congestion_map.py $(FLOW_DIR)/groute.def $(FLOW_DIR)/reports/groute_use.tsv \
+	    $(FLOW_DIR)/reports/groute_congestion.rpt $(FLOW_DIR)/reports/groute_summary.rpt $@
 
 $(IMAGE_DIR)/spare_cells.png: $(FLOW_DIR)/final.v scripts/spare_cells_picture.py
 	@mkdir -p $(IMAGE_DIR)
