@@ -64,42 +64,6 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
-# With the middle row of layout B6 the grid builder also left short pieces of
-# TopMetal1, with their vias, in the row's channels under the TopMetal2
-# straps beside the row. The grid has no use for them, and the second straps
-# below stood against them, 0.74 um from one and over the vias of another
-# (record 012), so every TopMetal1 piece shorter than half the core goes,
-# with the vias within it.
-set tech [$block getTech]
-set top1 [$tech findLayer TopMetal1]
-set pieces 0
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    set areas {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $top1} continue
-            if {[$box getDY] <= [$box getDX] || [$box getDY] >= [$core dy] / 2} continue
-            lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            odb::dbSBox_destroy $box
-            incr pieces
-        }
-    }
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia]} continue
-            lassign [$box getViaXY] x y
-            foreach area $areas {
-                lassign $area x0 y0 x1 y1
-                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-                    odb::dbSBox_destroy $box
-                    break
-                }
-            }
-        }
-    }
-}
-puts "short TopMetal1 pieces of the grid builder removed: $pieces"
 
 # ------------------------------------------------------------------------------
 #  Straps of the power virus
@@ -144,10 +108,24 @@ set spans  {}
 set rows   {}
 set arrays {}
 set stacks {}
+# Only straps that run over half the core's height count as straps. Where the
+# middle row cuts rails short in its channels, the grid builder adds short
+# pieces of TopMetal1 that feed them; they are kept apart, and no second
+# strap may come near one (record 012).
+set full_strap [expr {[$core dy] / 2}]
+set pieces {}
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
-    dict set straps $net_name [lsort -integer -unique [lmap box [net_boxes $net $top1 vertical] {box_centre_x $box}]]
+    set full_boxes {}
     foreach box [net_boxes $net $top1 vertical] {
+        if {[$box getDY] >= $full_strap} {
+            lappend full_boxes $box
+        } else {
+            lappend pieces [list [$box xMin] [$box xMax]]
+        }
+    }
+    dict set straps $net_name [lsort -integer -unique [lmap box $full_boxes {box_centre_x $box}]]
+    foreach box $full_boxes {
         dict set spans $net_name [box_centre_x $box] [list [$box yMin] [$box yMax]]
     }
     dict set rows $net_name [lsort -index 0 -integer [lmap box [net_boxes $net $top2 horizontal] {
@@ -254,8 +232,12 @@ extend_rows VDD $core_x1 [expr {$east_x + $strap_half}]
 add_strap VDD $east_x 1 $east_from $east_gap
 puts [format "edge straps: VSS at %.2f um, VDD at %.2f um" [expr {$west_x / $dbu}] [expr {$east_x / $dbu}]]
 
-# Second strap of each rail in every pitch, between the straps of the grid
+# Second strap of each rail in every pitch, between the straps of the grid,
+# but where it would stand within 1.64 um (the TopMetal1 spacing) of a short
+# piece of the grid builder.
 set added 0
+set skipped 0
+set piece_gap [expr {round(1.64 * $dbu)}]
 foreach net_name {VDD VSS} {
     set own [dict get $straps $net_name]
     set net_rows [dict get $rows $net_name]
@@ -266,11 +248,21 @@ foreach net_name {VDD VSS} {
         if {$right ni $own || $left in $own} continue
         set x [expr {round(($left + $right) / 20.0) * 10}]
         if {$x - $array_half < $row_x0 || $x + $array_half > $row_x1} continue
+        set near_piece 0
+        foreach piece $pieces {
+            if {$x + $array_half + $piece_gap > [lindex $piece 0] && $x - $array_half - $piece_gap < [lindex $piece 1]} {
+                set near_piece 1
+            }
+        }
+        if {$near_piece} {
+            incr skipped
+            continue
+        }
         add_strap $net_name $x 0
         incr added
     }
 }
-puts "second straps: $added on TopMetal1"
+puts "second straps: $added on TopMetal1, $skipped left out beside short pieces"
 
 # Stacks in a checkerboard. Each rail needs a stack only every 200.64 um: at
 # the power virus the cells draw about 0.35 uA a micron of rail on average,
@@ -279,15 +271,24 @@ puts "second straps: $added on TopMetal1"
 # their stacks on every other rail of their net, and from strap to strap on
 # the other half, so that each strap column closes the Metal2 to Metal5
 # tracks at every other rail of its net instead of at every one. The edge
-# straps keep all of theirs.
+# straps keep all of theirs, and every piece of a rail keeps its westmost and
+# its eastmost stack: the rails beside the SRAM rows and their halos are
+# pieces of about 84 um with one stack, which the checkerboard alone left
+# unfed (run W9, record 012).
 set removed_stacks 0
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set positions {}
     set by_position {}
+    set rail_pieces {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia]} continue
+            if {![$box isVia]} {
+                if {[$box getTechLayer] eq [$tech findLayer Metal1] && [$box getDX] > [$box getDY]} {
+                    dict lappend rail_pieces [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+                }
+                continue
+            }
             set via [$box getBlockVia]
             if {$via eq "NULL"} { set via [$box getTechVia] }
             lassign [$box getViaXY] x y
@@ -297,6 +298,26 @@ foreach net_name {VDD VSS} {
             }
         }
     }
+    # The stacks at the ends of each rail piece stay.
+    set piece_stacks {}
+    dict for {x ys} $positions {
+        foreach y $ys {
+            if {![dict exists $rail_pieces $y]} continue
+            foreach piece [dict get $rail_pieces $y] {
+                lassign $piece x0 x1
+                if {$x >= $x0 && $x <= $x1} {
+                    dict lappend piece_stacks "$y $x0" $x
+                }
+            }
+        }
+    }
+    set kept_ends {}
+    dict for {piece xs} $piece_stacks {
+        set y [lindex $piece 0]
+        set xs [lsort -integer $xs]
+        dict set kept_ends "[lindex $xs 0] $y" 1
+        dict set kept_ends "[lindex $xs end] $y" 1
+    }
     set strap_index 0
     foreach x [lsort -integer [dict keys $positions]] {
         incr strap_index
@@ -305,6 +326,7 @@ foreach net_name {VDD VSS} {
         foreach y [lsort -integer -unique [dict get $positions $x]] {
             incr rail_index
             if {($rail_index + $strap_index) % 2 == 0} continue
+            if {[dict exists $kept_ends "$x $y"]} continue
             foreach box [dict get $by_position "$x $y"] {
                 odb::dbSBox_destroy $box
             }
@@ -387,11 +409,14 @@ foreach net_name {VDD VSS} {
     # each macro's width, which feed its Metal5 stripes.
     set span_x0 [tcl::mathfunc::min {*}[lmap macro $middle_macros {$macro xMin}]]
     set span_x1 [tcl::mathfunc::max {*}[lmap macro $middle_macros {$macro xMax}]]
+    # Only the grid builder's straps carry vias down to the SRAMs' Metal5
+    # straps, so the kept straps are chosen among them.
     set keep {}
     foreach macro $middle_macros {
         foreach share {0.25 0.75} {
             set target [expr {round([$macro xMin] + $share * ([$macro xMax] - [$macro xMin]))}]
             lappend keep [lindex [lsort -integer -index 1 [lmap strap $candidates {
+                if {[lindex $strap 0] ni $pdn_straps} continue
                 list [lindex $strap 0] [expr {abs([lindex $strap 0] - $target)}]}]] 0 0]
         }
     }
