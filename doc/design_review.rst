@@ -359,15 +359,20 @@ table.
        straps, from 54 straps (12.1% of the core width) to 109 (24.3%,
        grid log of the trial), and nothing in the plan lowers congestion.
      - high
-     - In part. The global route keeps no reserve on TopMetal1, 5% on
+     - Done in layout B6, which is not released (its drop rose). The
+       global route keeps no reserve on TopMetal1, 5% on
        Metal4 and Metal5 and 5% of Metal2 over the SRAM rows, halos and
-       channels, which hold no cell pin. The middle row's channels are
-       64.32 um wide, and the east edge strap has no stacks beside the
-       middle row. The overflow fell from 3,170 tracks (trial G1) to 33
-       (B5), single tracks spread over the bands and the east zone. It is
-       not zero, and the item stays open.
-     - Route stage summary and pending check of B5; signoff/pending lists
-       routed_overflow.
+       channels, which hold no cell pin. The overflow fell from 3,170
+       tracks (trial G1) to 33 (B5), and to none in B6: the middle row's
+       channels are 87.36 um wide on a pitch of 70 router cells, its
+       TopMetal1 straps are cut between its ends but for two of each rail
+       over each macro, the stacks from the rails are 4 cuts wide in a
+       checkerboard, Metal3 and Metal5 tracks lie half a pitch off the
+       rails, and the first route has no timing weights (record 012). The
+       TopMetal1 straps still take 24.1% of the core width. Release 2.0's
+       B5 keeps its 33 tracks.
+     - Route stage summary and pending check of B6 (``routed_overflow``
+       0); trials O20 to O57.
    * - BL-9
      - The route stage reads the overflow from the congestion report, which
        it never removes. A route that ends clean may leave the first
@@ -375,10 +380,13 @@ table.
        stage. A report whose lines no longer match the pattern gives 0,
        a silent pass.
      - medium
-     - Done. The report is deleted before the first global route, and the
-       stage stops when an entry of the report carries no figure.
+     - Done. The report is deleted before each global route, the stage
+       stops when a report names no edge or an entry carries no figure,
+       and a route that leaves no report counts as one without overflow,
+       since the router writes it only when an edge ends over capacity
+       (trial O53, whose verbose route gave a total of 0 and no report).
      - Route stage of B0 to B5, whose figure equals the router's own count
-       in its log (134 tracks in B0).
+       in its log (134 tracks in B0); route stage of B6.
    * - BL-10
      - The code widens 36 of the 38 TopMetal2 straps, including the south
        VSS strap (30.34 to 40.34 um, widened to 50.34 um) and the north VDD

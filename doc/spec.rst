@@ -703,10 +703,17 @@ South-west corner   AXI, TAP, MBIST sequencer, clocks and resets
 A row of five macros with four 40 um channels is 5 x 416.64 + 4 x 40 =
 2,243.2 um long, which leaves (2,686.56 - 2,243.2) / 2 = 221.7 um for each
 of the west and east zones, 181.7 um of it beside the macros' halos. Every
-route between the north and south halves crosses the middle row, so from
-release 2.0 its channels are 64.32 um wide. It is then 2,340.5 um long and
-leaves 173.0 um on each side, 133.0 um of it beside the halos. The
-window table sits in the middle of its row. The three rows take
+route between the north and south halves crosses the middle row, about
+1,900 nets with pins on both sides. From layout B6, which follows release
+2.0's layout B5, its macros stand at a pitch of 70 router cells of 7.2 um,
+with channels of 87.36 um (64.32 um in B5),
+each macro 4.32 um into its first router column, so that no channel wall
+leaves a router column mostly over a macro. The middle row is then
+2,432.6 um long, from x = 133.92 um, and leaves 123.8 um on the west and
+130.1 um on the east, 83.8 and 90.1 um of it beside the halos. It stands one
+cell row above the even split of the height, at y = 604.80 um, where its
+south edge lies on a router cell boundary. The window table sits in the
+middle of its row. The three rows take
 3 x 118.78 = 356.3 um of the height and their four 40 um halos facing the
 bands take 160 um, so the three bands share 1,678.32 - 356.3 - 160 =
 1,162 um, or 387 um each. The four units of a group sit side by side along
@@ -797,9 +804,13 @@ every layer before detailed routing starts. The route stage writes the
 overflow into its summary, and the pending check fails on any. Every route
 between the north and south halves of the core crosses the middle SRAM row,
 through its four channels, the zones beside it or TopMetal1 over its
-macros, and release 1.0's overflow lay there. The reserves that the global
-route keeps on each layer follow the pin access, as given in the following
-table.
+macros, and release 1.0's overflow lay there. ``make route-crossings``
+reports these routes. The first route weighs no net by its slack, and the
+repair round that follows mends the timing on the routes. The router writes
+its congestion report only when an edge ends over capacity, so the stage
+removes the report before each route and counts a route that leaves none as
+one without overflow. The reserves that the global route keeps on each layer
+follow the pin access, as given in the following table.
 
 ==========  ========  ================================================
 Layer       Reserve   Reason
@@ -814,7 +825,10 @@ TopMetal1   0%        no pin; the straps are obstructions of their own
 ==========  ========  ================================================
 
 The east edge strap carries no via stacks within 80 um of the middle row,
-where the east zone carries crossing routes.
+where the east zone carries crossing routes. Metal3 and Metal5 tracks lie
+half a pitch (0.21 um) off the rails, so that a via stack on a rail, 0.29 um
+tall on Metal3 and 1.26 um on Metal5, closes fewer of their tracks; the
+other layers keep the tracks of the cell grid.
 
 Power grid
 ==========
@@ -835,7 +849,11 @@ Part                                   Layout
 Rails                                  Metal1, 0.44 um, on every row edge
 First TopMetal1 straps                 6 um wide, VDD and VSS alternating every
                                        50.16 um (100.32 um a rail), with via
-                                       stacks down to every rail they cross
+                                       stacks 4 cuts wide down to every other
+                                       rail of their net, the other half from
+                                       strap to strap (a checkerboard), so
+                                       that each rail has a stack every
+                                       200.64 um
 Second TopMetal1 straps                6 um wide, one more a rail in every pitch,
                                        in the gap beside the rail's next strap
                                        to the east, with TopVia2 arrays to the
@@ -853,11 +871,28 @@ Wide TopMetal2                         every strap but the VDD strap at the sout
                                        TopMetal1 strap of its rail
 SRAM grid                              Metal5 straps, 2 um wide at a 12 um pitch,
                                        over each macro, joined to TopMetal1
+Middle SRAM row                        between the row's ends, every TopMetal1
+                                       strap is cut from 567.06 to 759.30 um
+                                       (the TopMetal2 straps south and north of
+                                       the row), with its vias, but one strap
+                                       of each rail near a quarter and one near
+                                       three quarters of each macro, which feed
+                                       the macro's Metal5 straps
 =====================================  ==============================================
 
 The second straps carry no stacks, because a stack closes the Metal2 to
 Metal5 tracks under the strap at every rail, and in release 1.0's IR ECO the
-stacks carried about 3% of the drop. The straps of release 1.0 had ended
+stacks carried about 3% of the drop. For the same reason the first straps'
+stacks are 4 cuts wide and stand in a checkerboard: at the power virus the
+cells draw about 0.35 uA a micron of rail, and a Metal1 rail fed every
+200.64 um drops about 0.5 mV midway. That estimate fell short: the first
+layout with these stacks, B6, dropped 8.09 mV at the workload against B5's
+4.93 mV, with the drop raised over the whole core and not only beside the
+middle row (runs, record 012), which points first at the narrower and
+sparser stacks. B6 is therefore not released, and the stacks are the next
+work on the grid. Over the middle row TopMetal1 alone
+crosses the macros, so its straps there are cut to free their tracks for
+the routes that cross the row. The straps of release 1.0 had ended
 with the outermost strap of each rail, so the VSS rails of the west pin
 buffers ran about 70 um to their first stack, and that was the worst VSS
 pin of the IR ECO. TopMetal2 carries no signal. The two straps at the die edges keep their

@@ -580,6 +580,123 @@ figures.
      - 33
      - 0 (router)
      - 70%
+   * - O20 to O57
+     - working-tree copies of the flow after 0ee6f64: TopMetal1 cut over the middle row, channel pitch and phase, stack width and checkerboard, tracks off the rails, read register rows, timing weights, side regions (record 012)
+     - global route after the repair round
+     - n/a
+     - n/a
+     - n/a
+     - 0 to 70 (O53 and O57: 0)
+     - not routed
+     - 70%
+   * - M1
+     - clean clone of 0ee6f64 with O44's flow changes, make groute (record 012)
+     - global route; tree stage DEF equal to O44's
+     - 0.000
+     - 0.000
+     - +0.066
+     - 1
+     - not routed
+     - 70%
+   * - L1
+     - O53 written into the flow (working tree after ffb0185)
+     - routed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 44 (TopMetal1 spacing at four second straps)
+     - 70%
+   * - L2
+     - L1 with only straps over half the core counted
+     - routed
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 8 (TopVia2 cut spacing)
+     - 70%
+   * - L3
+     - L1 with the grid builder's short TopMetal1 pieces removed
+     - routed
+     - n/a
+     - n/a
+     - n/a
+     - 2
+     - 0
+     - 70%
+   * - L4
+     - 630c9f6, make final gds handoff (O57 in the flow)
+     - final, GDS and hand-off views; own checks passed
+     - 0.000
+     - 0.000
+     - +0.081
+     - 0
+     - 0 (router)
+     - 70%
+   * - W9
+     - 85f9218, whole sign-off of L4 with signoff/msp.toml (stopped in its faults check)
+     - sign-off FAIL: grid (VDD in 44 pieces, VSS in 6), macros (5 SRAMs' VSS!), ir not solved, lvs opens
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - 70%
+   * - B6
+     - a17be1a, make final gds handoff (L4 with the grid mended)
+     - final, GDS and hand-off views; own checks passed
+     - 0.000
+     - 0.000
+     - +0.076
+     - 0
+     - 0 (router)
+     - 69%
+   * - W10
+     - a17be1a, whole sign-off of B6 with signoff/msp.toml --record
+     - sign-off, all modes and corners, SIGNOFF PASS; drop 0.674% at the workload
+     - +0.124
+     - 0.000
+     - +0.054
+     - 0
+     - 0 (router and GDS, main rules)
+     - 69.4%
+   * - W11
+     - a17be1a, whole sign-off of B6 with signoff/msp_eco.toml --record
+     - sign-off, SIGNOFF FAIL on the goal alone: drop 1.22% at the power virus (limit 1.6%, goal 0.84%)
+     - +0.124
+     - 0.000
+     - +0.054
+     - 0
+     - 0 (router and GDS, main rules)
+     - 69.4%
+   * - C15
+     - a17be1a, .ci/run in a clean clone beside W10 (1,124 s)
+     - CI, routed; final DEF equal to B6's
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - 69%
+   * - F2
+     - a17be1a, make frame-check against release 1.1's abstract
+     - frame comparison, FRAME PASS (outline, 484 pins and taps)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - REL4
+     - 0ee6f64, make signoff SIGNOFF_FLAGS=--release with empty home and build folders; stopped in msp_eco
+     - own checks passed, SIGNOFF PASS for msp; final DEF equal to B5's
+     - +0.135
+     - 0.000
+     - +0.098
+     - 33
+     - 0 (router and GDS, main rules)
+     - 69.7%
 
 Records
 =======
@@ -597,3 +714,4 @@ The runs that decided something have a record each:
 - ``009_qual_min_eco.rst``: the minimum-quality ECO (its review, trials Q1 to Q6 and layout E2), its whole sign-off W6, the bench sweeps added to release 1.0, and the release run of release 1.1.
 - ``010_base_2_0.rst``: version 2 folded into the sources, the base layout of release 2.0 (its review, trials G1 to G6, layouts B0 to B5), its whole sign-off runs W7 and W8, the frame comparison F1 and the trials S3 and S4.
 - ``011_release_2_0.rst``: the release run REL3 of release 2.0, the kit's extra DRC rules on its GDS (X1), its density (D1), the trace of its clock skew (K1), CI run C13 and the trials O1 to O19 on the global route overflow.
+- ``012_layout_b6.rst``: the route crossings of the middle row, trials O20 to O57 on the global route overflow, the layout runs L1 to L4 and the failed sign-off W9, layout B6 and its whole sign-off runs W10 and W11, the release run of release 2.0 on B6, and REL4 of the first cut with an empty home folder.
