@@ -888,9 +888,10 @@ cells draw about 0.35 uA a micron of rail, and a Metal1 rail fed every
 200.64 um drops about 0.5 mV midway. That estimate fell short: the first
 layout with these stacks, B6, dropped 8.09 mV at the workload against B5's
 4.93 mV, with the drop raised over the whole core and not only beside the
-middle row (runs, record 012), which points first at the narrower and
-sparser stacks. B6 is therefore not released, and the stacks are the next
-work on the grid. Over the middle row TopMetal1 alone
+middle row (runs, record 012). With B5's stacks in B6's layout (trial I1)
+the drop at the power virus fell back to 0.68%, but the global route
+overflowed by 196 tracks. B6 is therefore not released, and stacks between
+the two are the next work on the grid. Over the middle row TopMetal1 alone
 crosses the macros, so its straps there are cut to free their tracks for
 the routes that cross the row. The straps of release 1.0 had ended
 with the outermost strap of each rail, so the VSS rails of the west pin

@@ -339,6 +339,28 @@ straps out of the feed of the rows beside it, and the stacks are 4 cuts
 wide instead of 14 and stand at every other rail; which of these carries
 most of the rise was not measured.
 
+Drop with B5's stacks on B6 (trial I1)
+======================================
+
+Trial I1 took B6's flow at b4a01bc in a clean clone with the stacks of B5:
+as wide as the grid builder makes them (14 cuts) and at every rail, all
+else as in B6, built it to GDS (``make final gds``, four threads) and ran
+``signoff run signoff/msp_eco.toml --only power,ir`` on it. Its global
+route ended 196 tracks over capacity, and at the power virus (271.31 mW)
+its drop was 7.28 mV on VDD (0.607%) and 8.12 mV on VSS (0.677%), within
+the goal of 0.84%::
+
+  PASS  power        4 of 4 items passed, 492 s
+  PASS  ir           2 of 2 items passed, 870 s
+  drop/VDD 0.60683 % (at most 1.6), 7.28 mV at input29197 (12.196, 680.715)
+  drop/VSS 0.67675 % (at most 1.6), 8.12 mV at rebuffer3040 (1351.86, 774.594)
+
+So B6's narrower and sparser stacks carry nearly all of its rise in drop,
+and they also carry the last tracks of its global route: with B5's stacks
+the route overflows again, with B6's the drop misses the goal. The cut
+TopMetal1 over the middle row costs about 1 mV on VSS just north of the row
+(8.12 mV at (1351.9, 774.6) um against B5's 7.11 mV).
+
 Decision and what is open
 =========================
 
@@ -350,12 +372,13 @@ overflow, and B6 is not released. The flow of the branch builds B6, whose
 ``signoff/msp_eco.toml``.
 
 - The next layout keeps B6's middle row, its TopMetal1 cut and its tracks,
-  and looks for stacks that feed the rails as B5's did without closing the
-  tracks again, for example full stacks beside the middle row and in the
-  rows of read registers, or stacks that alternate between the two straps
-  of a rail. Each change is judged at the global route and then by the
-  drop of a whole run at the virus; ``--only`` runs of power and drop on a
-  trial layout were not tried this time.
+  and looks for stacks between B5's and B6's (trial I1 gives both ends:
+  196 tracks and 0.68%, against 0 tracks and 1.22%), for example full
+  stacks where the route has room (beside the rows of SRAMs and at the die
+  edges) and narrow ones in the bands of logic, or stacks on both straps of
+  a rail. Each candidate is judged at the global route and by ``signoff run
+  signoff/msp_eco.toml --only power,ir`` on its layout, as in I1 (about 25
+  minutes with the flow), before a whole run.
 - The extra DRC rules and the density rules were not run on B6.
 - ``runs/signoff.csv`` holds the figures of W10 and W11, since a run with
   ``--record`` writes them whatever its verdict, so a release run of the
