@@ -361,6 +361,24 @@ the route overflows again, with B6's the drop misses the goal. The cut
 TopMetal1 over the middle row costs about 1 mV on VSS just north of the row
 (8.12 mV at (1351.9, 774.6) um against B5's 7.11 mV).
 
+Two more trials on the same base, each built to GDS and run with
+``--only power,ir`` on the virus:
+
+=====  ===========================================  ========  ===============================
+Trial  Stacks                                       Overflow  Drop at the virus, VDD / VSS
+=====  ===========================================  ========  ===============================
+I1     14 cuts, every rail (B5's)                   196       0.607% / 0.677%
+I2     6 cuts, every rail                           4         0.708% / 0.765%
+I3     14 cuts, checkerboard                        10        not solved: VSS in more than
+                                                              one piece
+B6     4 cuts, checkerboard                         0         1.035% / 1.220% (W11)
+=====  ===========================================  ========  ===============================
+
+I2 meets the goal of 0.84% with 4 tracks over; I3's grid fell apart where
+the wide stacks meet the checkerboard, which was not traced. The stacks'
+width and number thus trade the route's last tracks against the drop, and
+I2 lies nearest to both bars.
+
 Decision and what is open
 =========================
 
@@ -372,11 +390,9 @@ overflow, and B6 is not released. The flow of the branch builds B6, whose
 ``signoff/msp_eco.toml``.
 
 - The next layout keeps B6's middle row, its TopMetal1 cut and its tracks,
-  and looks for stacks between B5's and B6's (trial I1 gives both ends:
-  196 tracks and 0.68%, against 0 tracks and 1.22%), for example full
-  stacks where the route has room (beside the rows of SRAMs and at the die
-  edges) and narrow ones in the bands of logic, or stacks on both straps of
-  a rail. Each candidate is judged at the global route and by ``signoff run
+  and starts from I2's stacks (6 cuts at every rail: 4 tracks over, 0.765%
+  at the virus), for example with narrower stacks only in the bands of
+  logic where the route is fullest, or stacks on both straps of a rail. Each candidate is judged at the global route and by ``signoff run
   signoff/msp_eco.toml --only power,ir`` on its layout, as in I1 (about 25
   minutes with the flow), before a whole run.
 - The extra DRC rules and the density rules were not run on B6.

@@ -697,6 +697,24 @@ figures.
      - 196
      - not counted
      - 69%
+   * - I2
+     - 8c8856e with stacks 6 cuts wide at every rail, make final gds and signoff/msp_eco.toml --only power,ir
+     - drop at the power virus 0.765% (VSS), 0.708% (VDD)
+     - n/a
+     - n/a
+     - n/a
+     - 4
+     - not counted
+     - 69%
+   * - I3
+     - 8c8856e with stacks 14 cuts wide in the checkerboard, as I2
+     - drop not solved: VSS in more than one piece
+     - n/a
+     - n/a
+     - n/a
+     - 10
+     - not counted
+     - 69%
    * - F2
      - a17be1a, make frame-check against release 1.1's abstract
      - frame comparison, FRAME PASS (outline, 484 pins and taps)
@@ -732,4 +750,4 @@ The runs that decided something have a record each:
 - ``009_qual_min_eco.rst``: the minimum-quality ECO (its review, trials Q1 to Q6 and layout E2), its whole sign-off W6, the bench sweeps added to release 1.0, and the release run of release 1.1.
 - ``010_base_2_0.rst``: version 2 folded into the sources, the base layout of release 2.0 (its review, trials G1 to G6, layouts B0 to B5), its whole sign-off runs W7 and W8, the frame comparison F1 and the trials S3 and S4.
 - ``011_release_2_0.rst``: the release run REL3 of release 2.0, the kit's extra DRC rules on its GDS (X1), its density (D1), the trace of its clock skew (K1), CI run C13 and the trials O1 to O19 on the global route overflow.
-- ``012_layout_b6.rst``: the route crossings of the middle row, trials O20 to O57 on the global route overflow, the layout runs L1 to L4 and the failed sign-off W9, layout B6 and its whole sign-off runs W10 and W11, trial I1 (B6 with B5's stacks), the release run of release 2.0 on B6, and REL4 of the first cut with an empty home folder.
+- ``012_layout_b6.rst``: the route crossings of the middle row, trials O20 to O57 on the global route overflow, the layout runs L1 to L4 and the failed sign-off W9, layout B6 and its whole sign-off runs W10 and W11, trials I1 to I3 (B6 with other stacks), the release run of release 2.0 on B6, and REL4 of the first cut with an empty home folder.
