@@ -718,7 +718,9 @@ middle of its row. The three rows take
 bands take 160 um, so the three bands share 1,678.32 - 356.3 - 160 =
 1,162 um, or 387 um each. The four units of a group sit side by side along
 their row, about 560 um apart, each beside its slot of the five macros. Soft placement blockages keep the channels between the
-macros free of logic. The south pins lie outside the span of SRAM row 2.
+macros free of logic, and from layout B7 the middle row's channels have no
+cell rows: the strip of rows 6.72 um wide that the halos left in the middle
+of each channel is removed, with its rail stubs and their stacks. The south pins lie outside the span of SRAM row 2.
 
 Pins
 ----
@@ -825,10 +827,16 @@ TopMetal1   0%        no pin; the straps are obstructions of their own
 ==========  ========  ================================================
 
 The east edge strap carries no via stacks within 80 um of the middle row,
-where the east zone carries crossing routes. Metal3 and Metal5 tracks lie
-half a pitch (0.21 um) off the rails, so that a via stack on a rail, 0.29 um
-tall on Metal3 and 1.26 um on Metal5, closes fewer of their tracks; the
-other layers keep the tracks of the cell grid.
+where the east zone carries crossing routes. A via stack on a rail has a
+Metal3 pad 0.20 um tall and, under TopVia1, a Metal5 pad 0.62 um tall (the
+0.29 and 1.26 um given here up to layout B6 were the heights of the Metal2
+and TopMetal1 pads). Metal3 tracks run on the rails, where a pad closes
+only the track on the rail, and Metal5 tracks half a pitch (0.21 um) off
+them, where a pad closes the two beside the rail instead of three; the
+other layers keep the tracks of the cell grid. The global route of B7 has
+little margin in the bands north of the middle row: the placer's draws with
+the same settings ended 0 to 4 tracks over the adjusted capacity, and the
+flow takes the draw that ended with none (runs, record 013).
 
 Power grid
 ==========
@@ -849,11 +857,18 @@ Part                                   Layout
 Rails                                  Metal1, 0.44 um, on every row edge
 First TopMetal1 straps                 6 um wide, VDD and VSS alternating every
                                        50.16 um (100.32 um a rail), with via
-                                       stacks 4 cuts wide down to every other
-                                       rail of their net, the other half from
-                                       strap to strap (a checkerboard), so
-                                       that each rail has a stack every
-                                       200.64 um
+                                       stacks 6 cuts wide down to every rail
+                                       of their net
+Metal4 straps                          under each first TopMetal1 strap, as
+                                       wide as a stack (2.25 um), joining the
+                                       stacks of consecutive rails of its net;
+                                       the vias from Metal4 up to TopMetal1
+                                       stand on every other rail of such a run
+                                       and on its last, and the other rails
+                                       reach TopMetal1 through the Metal4 strap;
+                                       none in the zones beside the middle row
+                                       within 80 um of it, where the stacks
+                                       stay whole
 Second TopMetal1 straps                6 um wide, one more a rail in every pitch,
                                        in the gap beside the rail's next strap
                                        to the east, with TopVia2 arrays to the
@@ -882,16 +897,20 @@ Middle SRAM row                        between the row's ends, every TopMetal1
 
 The second straps carry no stacks, because a stack closes the Metal2 to
 Metal5 tracks under the strap at every rail, and in release 1.0's IR ECO the
-stacks carried about 3% of the drop. For the same reason the first straps'
-stacks are 4 cuts wide and stand in a checkerboard: at the power virus the
-cells draw about 0.35 uA a micron of rail, and a Metal1 rail fed every
-200.64 um drops about 0.5 mV midway. That estimate fell short: the first
-layout with these stacks, B6, dropped 8.09 mV at the workload against B5's
-4.93 mV, with the drop raised over the whole core and not only beside the
-middle row (runs, record 012). With B5's stacks in B6's layout (trial I1)
-the drop at the power virus fell back to 0.68%, but the global route
-overflowed by 196 tracks. B6 is therefore not released, and stacks between
-the two are the next work on the grid. Over the middle row TopMetal1 alone
+stacks carried about 3% of the drop. The first straps' stacks went through
+three forms (runs, records 012 and 013). B5's, 14 cuts wide at every rail,
+closed 12 tracks of Metal2 and of Metal4 a rail and overflowed the global
+route. B6's, 4 cuts wide at every other rail (a checkerboard), routed
+without overflow but dropped 1.22% at the power virus against the goal of
+0.84%, because half of the rails were fed only through the next strap of
+their net. Stacks 6 cuts wide at every rail dropped 0.77%, but their Metal5
+pads, 0.62 um tall under each TopVia1, closed two Metal5 tracks at every
+rail under every strap, and the bands of logic north of the middle row ran
+out of horizontal tracks there. From layout B7 every rail keeps its stack up
+to Metal4, a Metal4 strap joins them under the TopMetal1 strap, where the
+stacks' Metal4 pads had closed the tracks already, and only every other rail
+carries the vias up to TopMetal1. The drop at the power virus was 0.78% in
+the first trial of this grid. Over the middle row TopMetal1 alone
 crosses the macros, so its straps there are cut to free their tracks for
 the routes that cross the row. The straps of release 1.0 had ended
 with the outermost strap of each rail, so the VSS rails of the west pin

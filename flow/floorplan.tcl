@@ -54,14 +54,14 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal4} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-# Metal3 and Metal5 run half a pitch off the rails. A via stack on a rail,
-# 0.29 um tall on these layers, then closes the two tracks beside the rail
-# instead of the one on it and its two neighbours; the bands of logic between
+# A via stack on a rail has a Metal3 pad 0.20 um tall and, under TopVia1, a
+# Metal5 pad 0.62 um tall. Metal3 runs on the rails, where such a pad closes
+# the track on the rail alone; Metal5 runs half a pitch off them, where it
+# closes the two beside the rail instead of three. The bands of logic between
 # the SRAM rows are short of horizontal tracks at the columns of stacked
-# straps (record 012).
-foreach layer {Metal3 Metal5} {
-    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
-}
+# straps (records 012, 013).
+make_tracks Metal3 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0  -y_pitch 0.42
+make_tracks Metal5 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
 # TopMetal1 wires of the least width need 3.28 um from centre to centre, which
 # the kit's 2.28 um pitch does not give, so its tracks are set wider.
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28

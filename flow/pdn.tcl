@@ -45,10 +45,10 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 100.32 -offset
     -starts_with POWER
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top2_width -spacing $top2_spacing \
     -pitch $top2_pitch -offset $top2_offset -starts_with POWER
-# A stack from the rails to TopMetal1 is 4 cuts wide: one of 14 cuts closed
-# 12 tracks of Metal2 and of Metal4 at every rail under each strap, and the
-# global route of B5 overflowed in those router columns (records 011, 012).
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 4
+# A stack from the rails to TopMetal1 is 6 cuts wide (see the Metal4 straps
+# below): one of 14 cuts closed 12 tracks of Metal2 and of Metal4 at every
+# rail under each strap, and the global route of B5 overflowed there.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 6
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # ------------------------------------------------------------------------------
@@ -264,31 +264,43 @@ foreach net_name {VDD VSS} {
 }
 puts "second straps: $added on TopMetal1, $skipped left out beside short pieces"
 
-# Stacks in a checkerboard. Each rail needs a stack only every 200.64 um: at
-# the power virus the cells draw about 0.35 uA a micron of rail on average,
-# and a Metal1 rail (0.31 ohm a micron) fed every 200.64 um drops about
-# 0.5 mV midway, against 0.15 mV when fed every 100.32 um. The first straps keep
-# their stacks on every other rail of their net, and from strap to strap on
-# the other half, so that each strap column closes the Metal2 to Metal5
-# tracks at every other rail of its net instead of at every one. The edge
-# straps keep all of theirs, and every piece of a rail keeps its westmost and
-# its eastmost stack: the rails beside the SRAM rows and their halos are
-# pieces of about 84 um with one stack, which the checkerboard alone left
-# unfed (run W9, record 012).
-set removed_stacks 0
+# Metal4 straps under the stacks. Every rail keeps its stack up to Metal4 at
+# each first TopMetal1 strap of its net, and a Metal4 strap as wide as the
+# stack joins those of consecutive rails under the strap; the vias from Metal4
+# to TopMetal1 stand on every other rail of such a run and on its last. The
+# TopVia1 of a stack needs a Metal5 pad 0.62 um tall, which closes two Metal5
+# tracks at its rail, and with a full stack at every rail the bands of logic
+# north of the middle row ran short of horizontal tracks at the strap columns
+# (trial I2: 4 tracks over); leaving out every other stack, as B6 did, left
+# half the rails fed only through the next strap and dropped 1.22% at the
+# power virus (W11). The Metal4 strap lies where the stacks' Metal4 pads
+# already closed the tracks under the strap. Stacks are 6 cuts wide: one of
+# 14 cuts closed 12 tracks of Metal2 and of Metal4 at every rail under each
+# strap and the global route of B5 overflowed in those router columns, 4 cuts
+# on every rail dropped more (records 011 to 013). In the zones west and east
+# of the middle row, within 80 um of it, the crossing routes keep the Metal4
+# tracks, and the stacks there stay whole.
+set tied_rails 0
+set m4_straps 0
+set metal4 [$tech findLayer Metal4]
+set m4_gap [list [expr {$middle_y0 - round(80.0 * $dbu)}] [expr {$middle_y1 + round(80.0 * $dbu)}]]
+set m4_span {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == $middle_y0} {
+        lappend m4_span [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+}
+set m4_span [list [tcl::mathfunc::min {*}$m4_span] [tcl::mathfunc::max {*}$m4_span]]
+set rail_step [expr {round(2 * 3.78 * $dbu)}]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
+    set swire [odb::dbSWire_create $net ROUTED]
     set positions {}
     set by_position {}
-    set rail_pieces {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia]} {
-                if {[$box getTechLayer] eq [$tech findLayer Metal1] && [$box getDX] > [$box getDY]} {
-                    dict lappend rail_pieces [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
-                }
-                continue
-            }
+    set m4_half {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} continue
             set via [$box getBlockVia]
             if {$via eq "NULL"} { set via [$box getTechVia] }
             lassign [$box getViaXY] x y
@@ -296,45 +308,60 @@ foreach net_name {VDD VSS} {
             if {[[$via getBottomLayer] getName] eq "Metal1"} {
                 dict lappend positions $x $y
             }
-        }
-    }
-    # The stacks at the ends of each rail piece stay.
-    set piece_stacks {}
-    dict for {x ys} $positions {
-        foreach y $ys {
-            if {![dict exists $rail_pieces $y]} continue
-            foreach piece [dict get $rail_pieces $y] {
-                lassign $piece x0 x1
-                if {$x >= $x0 && $x <= $x1} {
-                    dict lappend piece_stacks "$y $x0" $x
+            if {$m4_half eq {} && [[$via getBottomLayer] getName] eq "Metal3"} {
+                foreach shape [$via getBoxes] {
+                    if {[$shape getTechLayer] eq $metal4} {
+                        set m4_half [expr {[$shape getDX] / 2}]
+                        set m4_end  [expr {[$shape getDY] / 2}]
+                    }
                 }
             }
         }
     }
-    set kept_ends {}
-    dict for {piece xs} $piece_stacks {
-        set y [lindex $piece 0]
-        set xs [lsort -integer $xs]
-        dict set kept_ends "[lindex $xs 0] $y" 1
-        dict set kept_ends "[lindex $xs end] $y" 1
+    if {$m4_half eq {}} {
+        error "pdn: no stack of $net_name with a Metal4 pad"
     }
-    set strap_index 0
     foreach x [lsort -integer [dict keys $positions]] {
-        incr strap_index
         if {$x == $west_x || $x == $east_x} continue
-        set rail_index 0
+        # Runs of stacks on consecutive rails of the net.
+        set runs {}
+        set run {}
         foreach y [lsort -integer -unique [dict get $positions $x]] {
-            incr rail_index
-            if {($rail_index + $strap_index) % 2 == 0} continue
-            if {[dict exists $kept_ends "$x $y"]} continue
-            foreach box [dict get $by_position "$x $y"] {
-                odb::dbSBox_destroy $box
+            if {$y >= [lindex $m4_gap 0] && $y <= [lindex $m4_gap 1]
+                && ($x < [lindex $m4_span 0] || $x > [lindex $m4_span 1])} {
+                if {[llength $run]} { lappend runs $run }
+                set run {}
+                continue
             }
-            incr removed_stacks
+            if {[llength $run] && $y - [lindex $run end] > $rail_step} {
+                lappend runs $run
+                set run {}
+            }
+            lappend run $y
+        }
+        if {[llength $run]} { lappend runs $run }
+        foreach run $runs {
+            if {[llength $run] < 3} continue
+            odb::dbSBox_create $swire $metal4 [expr {$x - $m4_half}] [expr {[lindex $run 0] - $m4_end}] \
+                [expr {$x + $m4_half}] [expr {[lindex $run end] + $m4_end}] STRIPE
+            incr m4_straps
+            set index 0
+            foreach y $run {
+                incr index
+                if {$index % 2 == 1 || $y == [lindex $run end]} continue
+                foreach box [dict get $by_position "$x $y"] {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL"} { set via [$box getTechVia] }
+                    if {[[$via getBottomLayer] getName] in {Metal4 Metal5}} {
+                        odb::dbSBox_destroy $box
+                    }
+                }
+                incr tied_rails
+            }
         }
     }
 }
-puts "stacks left out in the checkerboard: $removed_stacks"
+puts "Metal4 straps under the stacks: $m4_straps, rails tied only through them: $tied_rails"
 
 # TopMetal2 carries no signal, so each of its straps is doubled in width on
 # the side away from its partner of the other rail, with an array on each
@@ -529,6 +556,18 @@ dict for {net_name points} $sources {
     puts $taps_file "sources.$net_name = \[[join $points {, }]\]"
 }
 close $taps_file
+
+# ------------------------------------------------------------------------------
+#  Grid check
+# ------------------------------------------------------------------------------
+
+# Every shape of each supply net must reach the taps: the first build of B6
+# left VDD in 44 pieces, which only its sign-off found (run W9, record 012).
+foreach net_name {VDD VSS} {
+    if {[catch {check_power_grid -net $net_name} connected] || $connected != 1} {
+        error "pdn: the grid of $net_name is not connected ($connected)"
+    }
+}
 
 write_db  $flow_dir/pdn.odb
 write_def $flow_dir/pdn.def

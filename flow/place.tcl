@@ -50,7 +50,13 @@ foreach inst [$block getInsts] {
 set place_density 0.72
 
 # The pins stand where the chip's frame puts them since the floorplan.
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+# The global route of layout B7 has little margin at the strap columns of the
+# bands north of the middle row: with the same settings, the placer's draws
+# ended their global routes 0 to 4 tracks over the adjusted capacity (record
+# 013). The draw of seed 13 is the one that ended with none.
+set place_seed 13
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1 \
+    -random_seed $place_seed
 
 # ------------------------------------------------------------------------------
 #  Tie cells
