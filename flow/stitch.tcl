@@ -56,6 +56,10 @@ proc clock_root {net} {
     error "clock net [$net getName]: no root within eight gates"
 }
 
+proc plain_name {name} {
+    string map {\\ {}} $name
+}
+
 set flops {}
 set followers {}
 set domain_flops [dict create clk {} clk_axi {}]
@@ -68,7 +72,9 @@ foreach inst [$block getInsts] {
         error "scan flop $name is clocked from $domain, which has no chain"
     }
     # A synchronizer stage after the first rides behind the stage before it.
-    if {[regexp {^(.*stage_q)\[(\d+)\](.*)$} $name -> prefix stage suffix] && $stage > 0
+    # The database escapes the brackets of a bus bit in a name, so names are
+    # matched and kept without the backslashes.
+    if {[regexp {^(.*stage_q)\[(\d+)\](.*)$} [plain_name $name] -> prefix stage suffix] && $stage > 0
             && [string match *sync* $prefix]} {
         dict set followers $prefix\[[expr {$stage - 1}]\]$suffix $inst
         continue
@@ -140,11 +146,11 @@ proc with_followers {insts followers} {
     set result {}
     foreach inst $insts {
         lappend result $inst
-        set name [$inst getName]
+        set name [plain_name [$inst getName]]
         while {[dict exists $followers $name]} {
             set next [dict get $followers $name]
             lappend result $next
-            set name [$next getName]
+            set name [plain_name [$next getName]]
         }
     }
     return $result
