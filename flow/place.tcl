@@ -50,10 +50,12 @@ foreach inst [$block getInsts] {
 set place_density 0.72
 
 # The pins stand where the chip's frame puts them since the floorplan.
-# The global route of layout B7 has little margin at the strap columns of the
-# bands north of the middle row: with the same settings, the placer's draws
-# ended their global routes 0 to 4 tracks over the adjusted capacity (record
-# 013). The draw of seed 13 is the one that ended with none.
+# The global route of layout B7 has a margin of about one track: with the same
+# settings the placer's draws ended their global routes 0 to 14 tracks over
+# the adjusted capacity, each time at other places (record 013). Seed 13 was
+# taken when it ended with none; once the scan stitching kept the
+# synchronizers' stages together, it ended one track over, as the best of the
+# draws of seeds 14 to 31 did, and the flow keeps it.
 set place_seed 13
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1 \
     -random_seed $place_seed
