@@ -175,7 +175,8 @@ $(IMAGE_DIR)/congestion.png: $(FLOW_DIR)/route.odb scripts/congestion_map.py scr
 $(IMAGE_DIR)/spare_cells.png: $(FLOW_DIR)/final.v scripts/spare_cells_picture.py
 	@mkdir -p $(IMAGE_DIR)
 	python3 scripts/spare_cells_picture.py --def $(FLOW_DIR)/final.def --out $@ \
-	    --table $(FLOW_DIR)/reports/spare_clusters.rpt --title "Spare cell clusters of the base layout ($(FLOW_DIR))"
+	    --table $(FLOW_DIR)/reports/spare_clusters.rpt --rst $(FLOW_DIR)/reports/spare_clusters.rst \
+	    --title "Spare cell clusters of the base layout ($(FLOW_DIR))"
 
 .PHONY: doc-images
 doc-images:

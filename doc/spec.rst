@@ -635,10 +635,11 @@ DFT
 ===
 
 Scan uses 32 chains over every ``clk`` and ``clk_axi`` register. The TAP's
-registers are not scanned, and no chain ends on a synchronizer's first stage.
-The 117 ``clk_axi`` registers form one chain, and the 15,765 ``clk``
-registers 31 chains of 508 or 509, so that no chain changes clock. The
-longest chain shifts in 509 ``clk`` cycles.
+registers are not scanned, and the later stages of each synchronizer follow
+its first stage in its chain, so that no chain ends on a first stage. The
+117 ``clk_axi`` registers form one chain, and the 15,765 ``clk`` registers 31
+chains of 508 to 510 (a chain takes a synchronizer whole), so that no chain
+changes clock. The longest chain shifts in 510 ``clk`` cycles.
 ``scan_en`` is the test enable of every clock gate and holds both memory
 enables low. ``test_mode`` bypasses the reset synchronizers so that the
 tester controls the reset.

@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--table", help="text file for the cluster list")
+    parser.add_argument("--rst", help="file for the cluster list as a table of the integration notes")
     args = parser.parse_args()
 
     try:
@@ -113,6 +114,24 @@ def main():
             for name, centre, count, roles in rows:
                 masters = ", ".join(f"{master} x{number}" for master, number in sorted(roles.items()))
                 table.write(f"{name:<16} {centre[0]:9.2f} {centre[1]:9.2f} {count:6d}  {masters}\n")
+    if args.rst:
+        # Two clusters a line, the first half of the list on the left.
+        rule = "  ".join(["=" * 16, "=" * 9, "=" * 9, "=" * 5] * 2)
+        half = (len(rows) + 1) // 2
+        def cells_of(row):
+            name, centre, count, _ = row
+            return f"{name:<16}  {centre[0]:9,.2f}  {centre[1]:9,.2f}  {count:5d}"
+        with open(args.rst, "w") as table:
+            table.write(rule + "\n")
+            heading = f"{'Cluster':<16}  {'x':<9}  {'y':<9}  {'Cells':<5}"
+            table.write(f"{heading}  {heading}\n")
+            table.write(rule + "\n")
+            for index in range(half):
+                line = cells_of(rows[index])
+                if index + half < len(rows):
+                    line += "  " + cells_of(rows[index + half])
+                table.write(line.rstrip() + "\n")
+            table.write(rule + "\n")
 
 
 if __name__ == "__main__":
