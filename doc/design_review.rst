@@ -359,20 +359,21 @@ table.
        straps, from 54 straps (12.1% of the core width) to 109 (24.3%,
        grid log of the trial), and nothing in the plan lowers congestion.
      - high
-     - Done in layout B6, which is not released (its drop rose). The
-       global route keeps no reserve on TopMetal1, 5% on
+     - Open. The global route keeps no reserve on TopMetal1, 5% on
        Metal4 and Metal5 and 5% of Metal2 over the SRAM rows, halos and
        channels, which hold no cell pin. The overflow fell from 3,170
-       tracks (trial G1) to 33 (B5), and to none in B6: the middle row's
-       channels are 87.36 um wide on a pitch of 70 router cells, its
-       TopMetal1 straps are cut between its ends but for two of each rail
-       over each macro, the stacks from the rails are 4 cuts wide in a
-       checkerboard, Metal3 and Metal5 tracks lie half a pitch off the
-       rails, and the first route has no timing weights (record 012). The
-       TopMetal1 straps still take 24.1% of the core width. Release 2.0's
-       B5 keeps its 33 tracks.
-     - Route stage summary and pending check of B6 (``routed_overflow``
-       0); trials O20 to O57.
+       tracks (trial G1) to 33 (B5), to none in B6, whose drop at the
+       power virus missed its goal, and to 1 track in B7, which meets it:
+       the middle row's channels are 87.36 um wide on a pitch of 70 router
+       cells and hold no rows, its TopMetal1 straps are cut between its
+       ends but for two of each rail over each macro, the stacks reach
+       every rail and rise to TopMetal1 from every other rail through
+       Metal4 straps, and the first route has no timing weights (records
+       012 and 013). The margin is about one track: the placer's draws of
+       B7's flow ended 1 to 14 tracks over, each at other places.
+       ``signoff/pending`` lists ``routed_overflow``.
+     - Route stage summary and pending check of B7 (``routed_overflow``
+       1, listed); trials O20 to O57 and J1 to J46.
    * - BL-9
      - The route stage reads the overflow from the congestion report, which
        it never removes. A route that ends clean may leave the first

@@ -15,18 +15,19 @@ straps and its ten supply taps. The abstract blocks every layer that the
 block uses over the whole die, so the chip routes nothing over the block and
 meets its supply at the taps alone.
 
-The figures in these notes come from the base layout B5 of release 2.0
-(commit 0ee6f64) and its two whole sign-off runs, W7 at the workload's
-activity and W8 at the power virus's, unless a table names an earlier run.
-The release run REL3, from a clean checkout of 0ee6f64, rebuilt B5 byte for
-byte and repeated these figures. Release 2.0 is not signed off: its global
-route ends 33 tracks over the adjusted capacity, which stays open, while its
-detailed route, DRC and LVS are clean. B5 is built from the RTL
-of version 2 (section Versions). It keeps the outline, pins, pin order and
-taps of the layouts of releases 1.0 and 1.1 (R17, E1 and E2), and nothing in
-the chip's frame changed: the abstract of B5 and that of release 1.1, built
-from its commit, agree in outline and in the layer and rectangle of every
-pin and tap (run F1, ``make frame-check``).
+The figures in these notes come from the base layout B7 of release 2.0
+(the commit of its release run REL5, which the README names) and its two
+whole sign-off runs, W13 at the workload's activity and W14 at the power
+virus's, at 8bfc3e1, unless a table names an earlier run. Release 2.0 is
+not signed off: its global route ends 1 track
+over the adjusted capacity on one edge, which stays open, while its
+detailed route, DRC and LVS are clean. B7 is built from the RTL of version
+2 (section Versions). It keeps the outline, pins, pin order and taps of the
+layouts of releases 1.0 and 1.1 (R17, E1 and E2), and nothing in the chip's
+frame changed: the abstract of B7 and that of release 1.1, built from its
+commit, agree in outline and in the layer and rectangle of every pin and
+tap (run F3, ``make frame-check``). The first cut of release 2.0, commit
+0ee6f64 with layout B5, is not to be integrated.
 
 The outline is given in the following table.
 
@@ -108,15 +109,15 @@ after it, and toggles every cycle from then on (Vierzon-MSP ports and
 registers, section Transfers).
 
 The insertion delay of the ``clk`` tree, from the port to the clock pins of
-the 15,976 flops of ``clk`` and ``clk_axi``, spare flops included, is given
-in the following table (``make clock-skew`` on B5).
+the 15,975 flops of ``clk`` and ``clk_axi``, spare flops included, is given
+in the following table (``make clock-skew`` on B7).
 
 =========================  ===========  ===========  ===========
 Corner                     Minimum      Mean         Maximum
 =========================  ===========  ===========  ===========
-slow, 1.08 V, 125 C        2.558 ns     2.709 ns     2.995 ns
-typical, 1.20 V, 25 C      1.675 ns     1.774 ns     1.961 ns
-fast, 1.32 V, -40 C        1.165 ns     1.240 ns     1.373 ns
+slow, 1.08 V, 125 C        2.570 ns     2.748 ns     3.031 ns
+typical, 1.20 V, 25 C      1.703 ns     1.810 ns     1.981 ns
+fast, 1.32 V, -40 C        1.200 ns     1.275 ns     1.382 ns
 =========================  ===========  ===========  ===========
 
 Resets
@@ -174,20 +175,23 @@ holds flops of one clock only, so none needs a lockup latch. For shift the
 tester drives ``clk`` at 20 MHz and holds ``test_mode`` and ``scan_en`` high.
 ``scan_en`` then opens the AXI clock gate, so chain 5 shifts on ``clk`` too,
 and holds both memory enables of every SRAM low. In the functional and MBIST
-modes the chip must hold ``test_mode`` and ``scan_en`` low. The chain lengths
-of B5 (``build/flow/reports/scan_chains.rpt``) are given in the following
-table.
+modes the chip must hold ``test_mode`` and ``scan_en`` low. The later stages
+of each synchronizer follow its first stage in the same chain, so no chain
+ends on a first stage. The chain lengths of B7
+(``build/flow/reports/scan_chains.rpt``) are given in the following table.
 
 ============  =====  =====  ====================================================
 Clock         Flops  Count  Chains
 ============  =====  =====  ====================================================
-``clk``       509    17     0, 1, 3, 4, 8, 11, 13, 14, 17, 18, 19, 21, 23, 24,
-                            25, 26, 27
-``clk``       508    14     2, 6, 7, 9, 10, 12, 15, 16, 20, 22, 28, 29, 30, 31
+``clk``       510    1      0
+``clk``       509    15     2, 3, 8, 9, 10, 11, 12, 17, 19, 20, 21, 24, 25, 26,
+                            27
+``clk``       508    15     1, 4, 6, 7, 13, 14, 15, 16, 18, 22, 23, 28, 29, 30,
+                            31
 ``clk_axi``   117    1      5
 ============  =====  =====  ====================================================
 
-The 15,882 flops take 509 shift cycles to load, or 25.45 us at 20 MHz. The
+The 15,882 flops take 510 shift cycles to load, or 25.50 us at 20 MHz. The
 order of every chain, one flop a line, is written by the stitch stage to
 ``build/flow/reports/scan_order.txt``. It is not among the hand-off files.
 The spare flops are outside the chains (section Spare cells).
@@ -195,7 +199,7 @@ The spare flops are outside the chains (section Spare cells).
 Spare cells
 -----------
 
-B5 holds 91 clusters of spare cells for metal-only ECOs, 1,103 cells whose
+B7 holds 90 clusters of spare cells for metal-only ECOs, 1,086 cells whose
 names begin with ``spare_``. A cluster holds a scan flop
 (``sg13g2_sdfrbpq_1``) on ``clk``, a 2:1 mux, two 2-input NANDs, two 2-input
 NORs, an inverter, a ``sg13g2_buf_4``, three tie-low cells and one open
@@ -215,57 +219,57 @@ its neighbours. The open tie-high gives a constant 1.
 
 The clusters are given in the following table, with the centre of their
 cells in um. The table is generated by ``scripts/spare_cells_picture.py``
-(``--table``) from B5's final DEF and is not edited by hand.
+(``--rst``, ``build/flow/reports/spare_clusters.rst``) from B7's final DEF
+and is not edited by hand.
 
 ================  =========  =========  =====  ================  =========  =========  =====
 Cluster           x          y          Cells  Cluster           x          y          Cells
 ================  =========  =========  =====  ================  =========  =========  =====
-spare_grid00         139.96     109.93     12  spare_grid46         770.56   1,111.01     12
-spare_grid01       2,660.84     111.20     12  spare_grid47         980.52   1,112.27     12
-spare_grid02         140.68     310.28     12  spare_grid48       1,190.13   1,110.78     14
-spare_grid03         350.92     310.59     12  spare_grid49       1,400.88   1,111.00     12
-spare_grid04         559.72     310.59     12  spare_grid50       1,609.32   1,111.32     12
-spare_grid05         770.56     310.90     12  spare_grid51       1,819.84   1,112.26     12
-spare_grid06         980.32     310.28     12  spare_grid52       2,029.60   1,111.32     12
-spare_grid07       1,191.08     309.96     12  spare_grid53       2,240.88   1,111.63     12
-spare_grid08       1,400.40     310.27     12  spare_grid54       2,450.32   1,114.16     12
-spare_grid09       1,610.36     309.96     12  spare_grid55       2,660.12   1,110.38     12
-spare_grid10       1,820.52     310.27     12  spare_grid56         140.64   1,309.14     12
-spare_grid11       2,030.28     311.54     12  spare_grid57         350.56   1,308.20     12
-spare_grid12       2,239.52     309.33     12  spare_grid58         560.52   1,307.57     12
-spare_grid13       2,450.32     310.59     12  spare_grid59         770.20   1,308.51     12
-spare_grid14       2,660.20     310.59     12  spare_grid60         980.36   1,308.51     12
-spare_grid15         140.32     509.99     12  spare_grid61       1,189.08   1,307.88     12
-spare_grid16         350.20     512.19     12  spare_grid62       1,400.68   1,308.51     12
-spare_grid17         560.04     509.99     12  spare_grid63       1,610.48   1,307.57     12
-spare_grid18         771.00     510.93     12  spare_grid64       1,820.88   1,306.94     12
-spare_grid19         980.44     510.62     12  spare_grid65       2,030.88   1,308.51     12
-spare_grid20       1,191.88     509.67     12  spare_grid66       2,240.84   1,307.25     12
-spare_grid21       1,400.52     512.82     12  spare_grid67       2,450.40   1,307.88     12
-spare_grid22       1,609.92     507.46     12  spare_grid68       2,660.16   1,307.88     12
-spare_grid23       1,821.44     510.62     12  spare_grid69         140.32   1,508.22     12
-spare_grid24       2,031.00     509.36     12  spare_grid70         350.56   1,506.64     12
-spare_grid25       2,240.84     510.62     12  spare_grid71         561.04   1,505.70     12
-spare_grid26       2,450.56     509.98     12  spare_grid72         770.08   1,508.53     12
-spare_grid27       2,660.80     509.36     12  spare_grid73         983.71   1,508.98     15
-spare_grid28         133.96     707.49     12  spare_grid74       1,190.20   1,507.59     12
-spare_grid29       2,659.00     710.64     12  spare_grid75       1,399.64   1,506.96     12
-spare_grid30         141.24     912.24     12  spare_grid76       1,611.32   1,507.90     12
-spare_grid31         350.20     912.55     12  spare_grid77       1,822.04   1,507.27     12
-spare_grid32         560.16     911.61     12  spare_grid78       2,030.04   1,507.90     12
-spare_grid33         770.04     910.03     12  spare_grid79       2,240.52   1,508.22     12
-spare_grid34         980.00     910.98     12  spare_grid80       2,450.12   1,507.28     12
-spare_grid35       1,190.04     910.98     12  spare_grid81       2,660.60   1,508.22     12
-spare_grid36       1,399.76     910.03     12  spare_csr82          520.76     335.55     13
-spare_grid37       1,609.12     909.09     12  spare_csr83          703.24     335.26     13
-spare_grid38       1,819.96     910.03     12  spare_csr84          607.20     515.24     13
-spare_grid39       2,029.52     912.87     12  spare_sort85       1,378.88     866.88     12
-spare_grid40       2,239.48     911.93     12  spare_sort86       1,757.00     865.62     12
-spare_grid41       2,449.12     911.30     12  spare_sort87       1,595.96   1,031.00     12
-spare_grid42       2,660.00     910.66     12  spare_tap88          637.70     208.48     13
-spare_grid43         140.64   1,111.63     12  spare_tap89          678.06     207.32     13
-spare_grid44         350.08   1,110.06     12  spare_tap90          652.17     267.80     13
-spare_grid45         560.20   1,109.74     12
+spare_grid00         140.64     110.56     12  spare_grid45         770.20   1,110.38     12
+spare_grid01       2,660.44     110.25     12  spare_grid46         981.00   1,111.95     12
+spare_grid02         140.96     309.33     12  spare_grid47       1,189.76   1,109.43     12
+spare_grid03         349.84     309.01     12  spare_grid48       1,400.52   1,111.32     12
+spare_grid04         560.36     310.59     12  spare_grid49       1,610.76   1,108.48     12
+spare_grid05         771.28     309.33     12  spare_grid50       1,820.16   1,111.32     12
+spare_grid06         980.64     310.28     12  spare_grid51       2,031.00   1,114.16     12
+spare_grid07       1,191.24     311.22     12  spare_grid52       2,240.04   1,111.00     12
+spare_grid08       1,400.00     311.54     12  spare_grid53       2,449.76   1,111.63     12
+spare_grid09       1,609.48     310.59     12  spare_grid54       2,661.72   1,111.32     12
+spare_grid10       1,820.12     309.65     12  spare_grid55         140.16   1,309.14     12
+spare_grid11       2,031.92     310.28     12  spare_grid56         350.72   1,308.82     12
+spare_grid12       2,240.08     309.01     12  spare_grid57         560.96   1,309.77     12
+spare_grid13       2,450.48     309.64     12  spare_grid58         771.60   1,304.73     12
+spare_grid14       2,660.60     310.27     12  spare_grid59         981.44   1,306.62     12
+spare_grid15         140.32     510.93     12  spare_grid60       1,191.64   1,310.71     12
+spare_grid16         347.20     507.78     12  spare_grid61       1,400.00   1,306.94     12
+spare_grid17         559.96     508.10     12  spare_grid62       1,610.56   1,307.25     12
+spare_grid18         770.16     510.62     12  spare_grid63       1,820.08   1,307.57     12
+spare_grid19         979.80     510.62     12  spare_grid64       2,029.84   1,309.77     12
+spare_grid20       1,190.72     509.36     12  spare_grid65       2,240.08   1,308.19     12
+spare_grid21       1,400.76     509.67     12  spare_grid66       2,450.56   1,307.25     12
+spare_grid22       1,609.88     507.15     12  spare_grid67       2,660.56   1,307.88     12
+spare_grid23       1,821.28     510.30     12  spare_grid68         139.20   1,508.85     12
+spare_grid24       2,030.40     509.67     12  spare_grid69         351.56   1,509.80     12
+spare_grid25       2,240.72     510.93     12  spare_grid70         561.04   1,506.33     12
+spare_grid26       2,449.16     509.04     12  spare_grid71         770.60   1,508.53     12
+spare_grid27       2,660.72     508.10     12  spare_grid72         979.76   1,506.64     12
+spare_grid28       2,659.92     710.64     12  spare_grid73       1,190.64   1,507.90     12
+spare_grid29         140.00     911.61     12  spare_grid74       1,400.80   1,506.02     12
+spare_grid30         349.96     910.04     12  spare_grid75       1,610.76   1,508.22     12
+spare_grid31         559.84     910.98     12  spare_grid76       1,820.60   1,507.27     12
+spare_grid32         770.56     910.98     12  spare_grid77       2,031.12   1,507.59     12
+spare_grid33         980.88     911.92     12  spare_grid78       2,240.72   1,506.01     12
+spare_grid34       1,189.84     909.41     12  spare_grid79       2,451.20   1,506.02     12
+spare_grid35       1,400.04     913.82     12  spare_grid80       2,660.36   1,506.96     12
+spare_grid36       1,610.68     909.09     12  spare_csr81          519.84     532.69     13
+spare_grid37       1,820.16     908.14     12  spare_csr82          817.26     533.27     13
+spare_grid38       2,028.88     907.83     12  spare_csr83          689.35     924.65     13
+spare_grid39       2,240.20     909.72     12  spare_sort84       1,631.00     915.71     12
+spare_grid40       2,449.96     912.24     12  spare_sort85       1,961.56     914.13     12
+spare_grid41       2,659.92     907.83     12  spare_sort86       1,815.04   1,076.98     12
+spare_grid42         140.24   1,111.00     12  spare_tap87          263.00     382.94     13
+spare_grid43         350.20   1,113.53     12  spare_tap88          614.99     382.36     13
+spare_grid44         560.16   1,112.58     12  spare_tap89          377.02     507.97     13
 ================  =========  =========  =====  ================  =========  =========  =====
 
 Supply
@@ -279,27 +283,27 @@ Five VDD and five VSS taps sit on TopMetal2, at x = W/10, 3W/10, 5W/10,
 TopMetal2 strap of its net at the north or south edge, at the same places
 as in releases 1.0 and 1.1. The chip must connect every tap. The taps are
 given in the following table, west to east along each edge, with the current
-that enters the block at each in W7 (workload) and W8 (power virus), at the
+that enters the block at each in W13 (workload) and W14 (power virus), at the
 typical corner and averaged over the run's traffic window.
 
 =====  =====  ==========  ==========  =============  =============
 Net    Edge   x (um)      y (um)      Workload (mA)  Virus (mA)
 =====  =====  ==========  ==========  =============  =============
-VDD    north  270.670     1,655.500   29.70          43.55
-VSS    north  812.015     1,675.500   32.46          46.48
-VDD    north  1,353.360   1,655.500   34.93          50.94
-VSS    north  1,894.705   1,675.500   32.06          46.73
-VDD    north  2,436.050   1,655.500   29.08          43.95
-VSS    south  270.670     35.340      26.56          42.94
-VDD    south  812.015     15.340      27.11          45.80
-VSS    south  1,353.360   35.340      30.62          51.07
-VDD    south  1,894.705   15.340      25.21          43.37
-VSS    south  2,436.050   35.340      24.34          40.38
+VDD    north  270.670     1,655.500   30.38          43.77
+VSS    north  812.015     1,675.500   36.18          51.80
+VDD    north  1,353.360   1,655.500   34.76          50.63
+VSS    north  1,894.705   1,675.500   34.87          52.21
+VDD    north  2,436.050   1,655.500   27.88          44.12
+VSS    south  270.670     35.340      24.83          39.69
+VDD    south  812.015     15.340      27.33          45.71
+VSS    south  1,353.360   35.340      27.63          46.26
+VDD    south  1,894.705   15.340      24.88          43.40
+VSS    south  2,436.050   35.340      21.71          37.66
 =====  =====  ==========  ==========  =============  =============
 
-The five taps of a rail carry 146.0 mA at the workload (175.24 mW of
-instance power in W7's solve) and 227.6 mA at the virus (273.12 mW
-in W8). These are averages and give no peak current. The sign-off's static
+The five taps of a rail carry 145.2 mA at the workload (174.28 mW of
+instance power in W13's solve) and 227.6 mA at the virus (273.14 mW
+in W14). These are averages and give no peak current. The sign-off's static
 solve makes each tap's box an ideal source at the supply voltage, and
 ``scripts/tap_currents.py`` sums the current of the grid segments that leave
 each box (``build/signoff/msp/ir`` and ``build/signoff/msp_eco/ir``). The
@@ -320,6 +324,10 @@ table, with those of the earlier releases' layouts.
 =====================  =====  ================  ==========  ===================
 Run and activity       Rail   Worst drop        Limit       Left for the chip
 =====================  =====  ================  ==========  ===================
+W13, B7, workload      VDD    5.60 mV (0.47%)   24 mV       18.40 mV
+W13, B7, workload      VSS    6.19 mV (0.52%)   24 mV       17.81 mV
+W14, B7, virus         VDD    8.01 mV (0.67%)   19.2 mV     11.19 mV
+W14, B7, virus         VSS    9.17 mV (0.76%)   19.2 mV     10.03 mV
 W7, B5, workload       VDD    4.93 mV (0.41%)   24 mV       19.07 mV
 W7, B5, workload       VSS    4.70 mV (0.39%)   24 mV       19.30 mV
 W8, B5, virus          VDD    7.33 mV (0.61%)   19.2 mV     11.87 mV
@@ -330,11 +338,12 @@ W6, E2, virus          VDD    8.13 mV (0.68%)   19.2 mV     11.07 mV
 W6, E2, virus          VSS    8.29 mV (0.69%)   19.2 mV     10.91 mV
 =====================  =====  ================  ==========  ===================
 
-At the virus B5 takes at most 7.33 mV of the 19.2 mV and leaves the chip's
-grid 11.87 mV up to the taps, against 10.91 mV for E2, with no ECO. Its
-worst pins lie north of the middle SRAM row (VDD) and in the middle of the
-core (VSS). The west pin buffers, where E1's worst VSS pin lay, now have a
-VSS strap with stacks along the core edge.
+At the virus B7 takes at most 9.17 mV of the 19.2 mV and leaves the chip's
+grid 10.03 mV up to the taps, against 10.91 mV for E2 and 11.87 mV for B5,
+with no ECO. Its worst pins lie in the rows just north of the middle SRAM
+row, where the TopMetal1 straps over the row are cut to free their tracks
+for the routes that cross it. The west pin buffers, where E1's worst VSS
+pin lay, have a VSS strap with stacks along the core edge.
 
 Timing views
 ============
@@ -427,7 +436,7 @@ cycles. Software sees the same function in releases 1.1 and 2.0, so ``ID``
 is the same, and a tester tells the parts apart by the IDCODE.
 
 Release 1.1 made version 2 as an ECO (E2) on release 1.0's IR ECO layout E1.
-Release 2.0 builds version 2 from its RTL as the base layout B5 in the same
+Release 2.0 builds version 2 from its RTL as the base layout B7 in the same
 frame, with the IR ECO's straps in its grid from the start.
 
 Databases and hand-off
@@ -436,7 +445,7 @@ Databases and hand-off
 Base layout
 -----------
 
-The database is the flow's final layout in ``build/flow`` (B5), which
+The database is the flow's final layout in ``build/flow`` (B7), which
 ``make final`` rebuilds from synthesis and ``make gds`` merges into
 ``final.gds``. It is signed off with ``signoff/msp.toml`` at the workload's
 activity and ``signoff/msp_eco.toml`` at the virus's, against the IR ECO
@@ -459,8 +468,9 @@ Fill and density
 ----------------
 
 The block's GDS carries no metal or active fill, only the filler cells of
-its rows. Its density is below the kit's minima, checked once on the
-release GDS with the SRAMs as black boxes (run D1): Activ 33.62% (35% to
+its rows. Its density is below the kit's minima, checked once on the GDS
+of the first cut's layout B5 with the SRAMs as black boxes (run D1; B7's
+GDS was not checked): Activ 33.62% (35% to
 55%), Metal1 31.06%, Metal2 15.87%, Metal3 24.32%, Metal4 18.33% and
 Metal5 19.25% (35% to 60% each); GatPoly 17.45%, TopMetal1 27.81% and
 TopMetal2 42.85% meet theirs. The chip's fill step must fill the block's
@@ -473,9 +483,36 @@ Checksums
 ---------
 
 ``make handoff`` lists the SHA-256 checksum of every view in
-``SHA256SUMS``. The views of release 2.0 (commit 0ee6f64, layout B5), as W7
-and W8 read them at 008c057 and as the release run REL3 built them again
-from a clean checkout of 0ee6f64, are:
+``SHA256SUMS``. The views of release 2.0 (layout B7), as W13 and W14 read
+them at 8bfc3e1, are:
+
+::
+
+  30e78c8f4f8d4fe5b3005b53ac8dc7bc530cf4b968c55e2a68963a4b87303dc3  msp.gds
+  1944972be605451f801f46a49e7207c1a8aa48ca063a975460de800cdd81c671  msp.lef
+  9444236bc87e4463124e37e37219bba800c4b9676510a52c09d973e1f1d2460f  msp.v
+  2a7a10c1d08d2b4e1afaac21c5786feda8dba79d023f3a7a6a907fc49100cc06  msp_slow.lib
+  216d4ae51ef2f330bf976069979cc47e2890bf50311e46069c8bb2f63ccc067c  msp_slow.spef
+  7228b6c2aa662d537d0eb54820e95519fc7012bdfbd07a5109a968377dacd24c  msp_typ.lib
+  eb459a32afddb7b9167d6654376dde617a57a4316df1e94cf0f1fe21f15b3ecd  msp_typ.spef
+  7975ead189e83fd23159d3e0c562affeaa83f37ae9084b4e89da6999d049c662  msp_fast.lib
+  49bf28dc065df498faffe5d19d402922fcc8970098c3230dcaaf958c040769fe  msp_fast.spef
+  901f296afc71e9c0fd284219b106a46a996cccc1313178962b624cdbbba7861f  msp_func.sdc
+  5acaedd2b87b83345fa9ada67c4fad1dacc670873c4a734584897adefe259387  msp_shift.sdc
+  901f296afc71e9c0fd284219b106a46a996cccc1313178962b624cdbbba7861f  msp_mbist.sdc
+
+The lists of the earlier releases follow. Release 1.0 is commit 05b4d20, and its
+release run (REL, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout) wrote the first two lists below; these checksums identify the
+delivered views. Release 1.1 is commit 1626237, and its release run REL2
+wrote the same two lists again and the third, E2's, which was the layout to
+integrate up to release 2.0. The abstract of all three is the one that run
+F1 built again from release 1.1's commit and compared with B5's and, in run F3, with B7's. The merged GDS carries no time stamps, so merging the same DEF again
+gives the same bytes, as the ECO's GDS did when merged twice.
+
+The first cut of release 2.0 (commit 0ee6f64, layout B5), which is not to
+be integrated, as W7 and W8 read its views at 008c057 and REL3 built them
+again:
 
 ::
 
@@ -491,15 +528,6 @@ from a clean checkout of 0ee6f64, are:
   ea1b03468feb124c2bfa9d87cba1f5182bf0da13038c6ffa7ee967447be15be6  msp_func.sdc
   82a3c8cf46a2529885dfcb893b06f6800aaf48d472cc1b62988e3a8b47e8e33e  msp_shift.sdc
   ea1b03468feb124c2bfa9d87cba1f5182bf0da13038c6ffa7ee967447be15be6  msp_mbist.sdc
-
-The lists of the earlier releases follow. Release 1.0 is commit 05b4d20, and its
-release run (REL, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout) wrote the first two lists below; these checksums identify the
-delivered views. Release 1.1 is commit 1626237, and its release run REL2
-wrote the same two lists again and the third, E2's, which was the layout to
-integrate up to release 2.0. The abstract of all three is the one that run
-F1 built again from release 1.1's commit and compared with B5's. The merged GDS carries no time stamps, so merging the same DEF again
-gives the same bytes, as the ECO's GDS did when merged twice.
 
 Release 1.0 and 1.1, frozen layout R17, ``build/flow/handoff/SHA256SUMS``:
 

@@ -733,6 +733,105 @@ figures.
      - 33
      - 0 (router and GDS, main rules)
      - 69.7%
+   * - J11
+     - 951ae56 with I2's stacks, Metal3 on the rails and Metal4 straps (vias up to TopMetal1 on every other rail), make final gds and signoff/msp_eco.toml --only power,ir
+     - drop at the power virus 0.78% (VSS), 0.70% (VDD)
+     - 0.000
+     - 0.000
+     - +0.082
+     - 2
+     - 0 (router)
+     - 70%
+   * - J18
+     - as J11, channel strips without rows, Metal4 straps up to the halo in the middle row's span (make groute)
+     - global route
+     - 0.000
+     - 0.000
+     - -0.101
+     - 2
+     - n/a
+     - 70%
+   * - J25
+     - J18 with the placer's seed 13 (make groute)
+     - global route
+     - 0.000
+     - 0.000
+     - +0.070
+     - 0
+     - n/a
+     - 70%
+   * - L5
+     - 6dbaa90, make final gds handoff (B7's first build)
+     - final, GDS and hand-off views
+     - 0.000
+     - 0.000
+     - +0.099
+     - 0
+     - 0 (router)
+     - 70%
+   * - W12
+     - 6dbaa90, whole sign-off of L5 with signoff/msp.toml --record
+     - sign-off, SIGNOFF FAIL on crossings alone: chain 0 ended on a synchronizer's first stage; figures not kept
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router and GDS, main rules)
+     - n/a
+   * - J28-J46
+     - 993edf8, make groute with the placer's seeds 13 to 31
+     - global route; none without overflow (1 to 14 tracks, record 013)
+     - n/a
+     - n/a
+     - n/a
+     - 1 to 14
+     - n/a
+     - 70%
+   * - B7
+     - 8bfc3e1, make final gds handoff (seed 13, stitching mended)
+     - final, GDS and hand-off views; own checks passed
+     - 0.000
+     - 0.000
+     - +0.092
+     - 1
+     - 0 (router)
+     - 70%
+   * - F3
+     - 8bfc3e1, make frame-check against release 1.1's abstract
+     - frame comparison, FRAME PASS (outline, 484 pins and taps)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - W13
+     - 8bfc3e1, whole sign-off of B7 with signoff/msp.toml --record
+     - sign-off, all modes and corners, SIGNOFF PASS; drop 0.516% at the workload
+     - +0.169
+     - 0.000
+     - +0.093
+     - 1
+     - 0 (router and GDS, main rules)
+     - 70.1%
+   * - W14
+     - 8bfc3e1, whole sign-off of B7 with signoff/msp_eco.toml --record
+     - sign-off, all modes and corners, SIGNOFF PASS; drop 0.765% at the power virus, goal 0.84% met without an ECO
+     - +0.169
+     - 0.000
+     - +0.093
+     - 1
+     - 0 (router and GDS, main rules)
+     - 70.1%
+   * - C17
+     - 1c0c68e, .ci/run in a clean clone beside W13 (647 s)
+     - CI, routed; final DEF equal to B7's
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 0 (router)
+     - 70%
 
 Records
 =======
@@ -751,3 +850,4 @@ The runs that decided something have a record each:
 - ``010_base_2_0.rst``: version 2 folded into the sources, the base layout of release 2.0 (its review, trials G1 to G6, layouts B0 to B5), its whole sign-off runs W7 and W8, the frame comparison F1 and the trials S3 and S4.
 - ``011_release_2_0.rst``: the release run REL3 of release 2.0, the kit's extra DRC rules on its GDS (X1), its density (D1), the trace of its clock skew (K1), CI run C13 and the trials O1 to O19 on the global route overflow.
 - ``012_layout_b6.rst``: the route crossings of the middle row, trials O20 to O57 on the global route overflow, the layout runs L1 to L4 and the failed sign-off W9, layout B6 and its whole sign-off runs W10 and W11, trials I1 to I3 (B6 with other stacks), the release run of release 2.0 on B6, and REL4 of the first cut with an empty home folder.
+- ``013_layout_b7.rst``: where trial I2 overflowed, trials J1 to J27 on the stacks and the global route, the drop with Metal4 straps (J11), the failed sign-off W12 and the scan stitching, the draws J28 to J46, layout B7, its whole sign-off runs W13 and W14, and its release run.
