@@ -16,10 +16,11 @@ block uses over the whole die, so the chip routes nothing over the block and
 meets its supply at the taps alone.
 
 The figures in these notes come from the base layout B7 of release 2.0
-(the commit of its release run REL5, which the README names) and its two
-whole sign-off runs, W13 at the workload's activity and W14 at the power
-virus's, at 8bfc3e1, unless a table names an earlier run. Release 2.0 is
-not signed off: its global route ends 1 track
+(commit e2e0d1a) and its two whole sign-off runs, W13 at the workload's
+activity and W14 at the power virus's, at 8bfc3e1, unless a table names an
+earlier run. The release run REL6, from a clean checkout of e2e0d1a,
+rebuilt B7 byte for byte and repeated these figures. Release 2.0 is not
+signed off: its global route ends 1 track
 over the adjusted capacity on one edge, which stays open, while its
 detailed route, DRC and LVS are clean. B7 is built from the RTL of version
 2 (section Versions). It keeps the outline, pins, pin order and taps of the
@@ -483,8 +484,9 @@ Checksums
 ---------
 
 ``make handoff`` lists the SHA-256 checksum of every view in
-``SHA256SUMS``. The views of release 2.0 (layout B7), as W13 and W14 read
-them at 8bfc3e1, are:
+``SHA256SUMS``. The views of release 2.0 (commit e2e0d1a, layout B7), as
+W13 and W14 read them at 8bfc3e1 and as the release run REL6 built them
+again from a clean checkout of e2e0d1a, are:
 
 ::
 

@@ -309,6 +309,32 @@ Mutants, all and control           100% and 95%        100% and 95%        100% 
 RTL points on random cycles        501 of 53,066       not in record 012   503 of 53,066
 =================================  ==================  ==================  ==================
 
+Against release 1.1's E2 (W6, record 009; figures as record 010 gives
+them), B7 has +0.169 ns of setup slack against +0.104 ns, +0.093 ns of hold
+against +0.081 ns, a clock skew of 0.499 ns against 0.383 ns and a port
+skew of 0.260 ns against 0.148 ns, drops 9.17 mV (0.765%) at the virus with
+no ECO against E2's 8.29 mV (0.69%) with the IR ECO, and takes 273.14 mW
+there against 278.26 mW; its global route ends 1 track over against the
+1,370 of R17's route, which E2 kept. B7's worst clock slew is 102.5 ps; it
+has 1,216,763 vias, and LVS compared 276,649 instances, 157,430 nets and
+484 ports; DRC ran the 590 main rules with no marker.
+
+Slack by mode and corner is given in the following table, in ns, from W13.
+
+======  ======  ========  ========
+Mode    Corner  Setup     Hold
+======  ======  ========  ========
+func    slow    +0.169    +0.272
+func    typ     +1.961    +0.165
+func    fast    +2.418    +0.093
+mbist   slow    +0.169    +0.272
+mbist   typ     +1.961    +0.165
+mbist   fast    +2.418    +0.093
+shift   slow    +0.962    +0.314
+shift   typ     +2.981    +0.177
+shift   fast    +4.094    +0.096
+======  ======  ========  ========
+
 The power by group at the workload and at the virus is the baseline of the
 next revision's power work. The drop at the workload is 0.7 to 1.5 mV above
 B5's and 1.9 to 2.1 mV below B6's; at the virus B7 is 0.7 to 2.1 mV above
@@ -321,3 +347,53 @@ maps on release 1.0's scale of 0 to 14 mV are ``doc/images/ir_workload_vdd.png``
 layout picture with the spare clusters is ``doc/images/spare_cells.png``
 and the congestion map ``doc/images/congestion.png``, on which B7's one
 edge over capacity shows at (878, 763) um.
+
+Release runs REL5 and REL6, CI run C18
+======================================
+
+REL5, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of e2e0d1a
+with empty home and build folders, started at 15:19 UTC. Its flow rebuilt
+B7 byte for byte (final DEF and all twelve hand-off checksums equal to
+those of W13 and W14), and its own checks passed (floorplan, reset, both
+equivalence proofs, scan shift and the cut chain, clock skew, pending
+check with ``routed_overflow`` listed). At 15:40, in ``signoff/msp.toml``
+after 24 of its items had passed, the kernel's out-of-memory killer ended
+the sign-off's process (13 GB), while CI run C18 and the extra DRC rules
+(run X2) ran beside it, and make stopped::
+
+  PASS  gatesim      24 of 24 items passed, 856 s
+  make: *** [Makefile:375: signoff] Killed
+
+CI run C18, ``.ci/run`` in a clean clone of e2e0d1a with an empty home
+folder beside REL5 and X2, passed in 736 s and rebuilt B7's final DEF byte
+for byte. REL6 is the same release run again from 16:04 UTC, with nothing
+beside it but X2.
+
+Extra DRC rules on B7 (run X2)
+==============================
+
+``make drc-extra`` (``signoff run signoff/msp_extra.toml --only drc``) ran
+the kit's 862 rules, extra rules included, on B7's GDS of 8bfc3e1 from
+15:19 UTC, beside REL5 and REL6, and found no violation in 4,983 s::
+
+  PASS  drc          3 of 3 items passed, 4983 s
+  deck ran 862 KLayout rules
+
+The density rules were not run on B7 (D1 ran them once on B5).
+
+REL6, from 16:04 to 17:07 UTC (63 minutes), ended with make's exit 0. It
+rebuilt B7 byte for byte again (final DEF and the twelve checksums of the
+integration notes), passed every own check, and ended SIGNOFF PASS for both
+configurations, with the figures of W13 and W14 and the record check
+passing in each::
+
+  LISTED routed_overflow 1
+  PENDING CHECK PASSED
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS msp: 31 passed; not applicable: frozen, rebuilt, levels
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS msp_eco: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The clone's checkout stayed clean. Release 2.0 is e2e0d1a with layout B7,
+and it is not signed off while ``routed_overflow`` stays listed.

@@ -832,6 +832,42 @@ figures.
      - 1
      - 0 (router)
      - 70%
+   * - REL5
+     - e2e0d1a, make signoff SIGNOFF_FLAGS=--release with empty home and build folders
+     - own checks passed, final DEF and checksums equal to B7's; stopped by the out-of-memory killer in signoff/msp.toml
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 0 (router)
+     - 70%
+   * - C18
+     - e2e0d1a, .ci/run in a clean clone beside REL5 and X2 (736 s)
+     - CI, routed; final DEF equal to B7's
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 0 (router)
+     - 70%
+   * - X2
+     - 8bfc3e1, make drc-extra on B7's GDS (4,983 s)
+     - DRC with the kit's extra rules, 862 rules, no violation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (GDS, 862 rules)
+     - n/a
+   * - REL6
+     - e2e0d1a, make signoff SIGNOFF_FLAGS=--release with empty home and build folders (63 min)
+     - own checks passed, SIGNOFF PASS for msp and msp_eco, record 20/20 in each; final DEF and checksums equal to B7's
+     - +0.169
+     - 0.000
+     - +0.093
+     - 1
+     - 0 (router and GDS, main rules)
+     - 70.1%
 
 Records
 =======
