@@ -129,19 +129,9 @@ released through a synchronizer in each clock domain, so the chip may drive
 it from any clock. ``trst_n`` clears the TAP directly and its release is not
 synchronized. The block's crossing analysis takes it as released while
 ``tms`` is high, which holds the TAP in Test-Logic-Reset, so the chip must
-keep ``tms`` high while ``trst_n`` rises. The minimum lengths are those of
-the specification (Vierzon-MSP muon sector processor core, section Minimum
-lengths), as in the following table.
-
-============  ==============================  ==========================================
-Reset         Minimum low time                Clears
-============  ==============================  ==========================================
-``rst_n``     4 ``clk`` cycles (25 ns), with  core and AXI logic. The core leaves reset
-              ``clk`` running                 at the second ``clk`` edge after the
-                                              release, the AXI logic two ``clk_axi``
-                                              edges later.
-``trst_n``    2 ``tck`` cycles (100 ns)       the TAP alone. A running MBIST completes.
-============  ==============================  ==========================================
+keep ``tms`` high while ``trst_n`` rises. The minimum low time of each
+reset and what it clears are given in the specification (Vierzon-MSP muon
+sector processor core, section Resets).
 
 With ``test_mode`` high the synchronizers are bypassed and the tester
 controls the reset directly.
@@ -158,7 +148,7 @@ selected groups and is started from the TAP as follows.
 2. Load MBIST_CTRL (0b1000) with START set and GROUP_SELECT (0 selects every
    group). Update-DR raises the start request.
 3. Select MBIST_STATUS (0b1001) and scan it until DONE or REFUSED reads 1.
-   The run takes 2,566 ``clk`` cycles from its acceptance.
+   The specification (section MBIST) gives the run's length.
 4. Read FAIL_MAP, one bit per SRAM. The tables are lost, so they must be
    loaded again over AXI and ``CTRL.TBL_LOADED`` written before RUN is set.
 

@@ -13,20 +13,22 @@ Station links
 =============
 
 A link presents one beat a core cycle, sampled at the rising edge of ``clk``
-that ends the cycle. Beat 0 carries ``stN_frame`` high. The receivers accept a
-crossing in a cycle of frame phase 0 while ``CTRL.RUN`` is set and they are not
-realigning. The links are never stalled.
+that ends the cycle. Beat 0 carries ``stN_frame`` high. The receivers accept
+crossings by the rule of the specification's Checks section, and the links
+are never stalled.
 
 The checks of an accepted crossing reach the registers at the sixth ``clk``
 edge after the edge that samples its beat 0. At that edge every link that
 failed a check sets its bit in ``LINK_ERR`` and counts one in its
-``ERR_CNTn``. ``LINK_ERR.PHASE_MOVED`` is set at the second edge after the
-one that samples the markers that end a realignment.
+``ERR_CNTn``. ``CROSSINGS`` counts an accepted crossing at the second ``clk``
+edge after the one that samples its beat 0. ``LINK_ERR.PHASE_MOVED`` is set
+at the second edge after the one that samples the markers that end a
+realignment.
 
 Before ``CTRL.RUN`` is set, a link stream that is already running aligns the
 frame phase at its first marker. A user starts traffic by sending frames,
 then setting RUN, and the first crossing accepted is the first whose beat 0
-follows the RUN write by at least one core cycle.
+is at the pins in a cycle in which RUN holds 1.
 
 Muon output
 ===========

@@ -130,39 +130,45 @@ Frame phase
 A two-bit frame phase counter, shared by the four link receivers, counts every
 core cycle. A crossing starts in a cycle of phase 0, and its beat b is at the
 pins in the cycle of phase b. A marker is a cycle in which ``stN_frame`` is
-high. A marker in a cycle of phase other than 0 is off-phase.
+high. A marker in a cycle of phase other than 0 is off-phase. After a reset,
+the frame phase is free until the first majority of markers.
 
 In any cycle, the off-phase markers form a majority when more than half of the
-unmasked links show a marker in that cycle and its phase is not 0. The phase
-counter moves by the following rules.
+unmasked links show a marker in that cycle and its phase is not 0. Markers are
+counted against ``LINK_MASK`` as it holds in the cycle after the edge that
+samples them. The phase counter moves by the following rules.
 
 1. While no crossing is accepted and none is in flight, a majority of
    off-phase markers restarts the counter at once: that cycle becomes phase
    0. This holds while ``CTRL.RUN`` is clear, so a link stream that is
    running when RUN is set is already in phase.
-2. While crossings are accepted, the receivers count majorities of off-phase
-   markers at one phase p. A majority at another off phase restarts the count
-   at 1 with that phase, and a majority of markers at phase 0 clears it.
-   When the count reaches 4, the receivers stop accepting crossings and set
-   ``STATUS.REALIGN``. The crossings in flight complete normally. Once the
-   pipeline is empty, the next majority of markers ends the realignment. A
-   majority at an off phase restarts the counter so that its cycle is phase
-   0 and sets ``LINK_ERR.PHASE_MOVED``, while a majority at phase 0 leaves the
-   counter as it is. ``STATUS.REALIGN`` then clears, and crossings are
+2. From the beat 0 of the first crossing accepted after RUN is set to the
+   beat 0 of the first crossing not accepted, the receivers count majorities
+   of off-phase markers at one phase p. Before that span, rule 1 applies. A
+   majority at another off phase restarts the count at 1 with that phase, and
+   a majority of markers at phase 0 clears it. The count clears when
+   crossings are no longer accepted. When the count reaches 4, the receivers
+   stop accepting crossings and set ``STATUS.REALIGN``. Once no crossing is in
+   flight (from cycle 29 of the last accepted crossing), the next majority of
+   markers ends the realignment. A majority at an off phase restarts the
+   counter so that its cycle is phase 0 and sets ``LINK_ERR.PHASE_MOVED``,
+   while a majority at phase 0 leaves the counter as it is. ``STATUS.REALIGN`` then clears, and crossings are
    accepted again from that cycle if ``CTRL.RUN`` is set. The new phase is
    thus the one that the links show after the drain, even if they moved
    again while it lasted.
 
-While the receivers realign, frames are not checked and error counters do not
-count. Before the fourth majority, every link whose marker is off-phase fails
-the marker check, as below.
+While the receivers realign, no crossing is accepted, so none is checked. The
+crossings in flight when it starts are checked and counted as usual. Before
+the fourth majority, every link whose marker is off-phase fails the marker
+check, as below.
 
 Checks
 ------
 
-A crossing is accepted when ``CTRL.RUN``, as seen by the link receivers in its
-cycle of phase 0, is set and the receivers are not realigning. Every accepted
-crossing produces four muon words, whatever its links hold.
+A crossing is accepted when ``CTRL.RUN`` holds 1 in the cycle in which its
+beat 0 is at the pins and the receivers are not realigning. A clear of RUN
+acts by the same rule. Every accepted crossing produces four muon words,
+whatever its links hold.
 
 For each accepted crossing, every unmasked link is checked in the order of the
 following table. The first check that fails makes the link empty for that
@@ -473,9 +479,11 @@ therefore uses exactly one value of ``QUAL_MIN`` for all its candidates.
 STATUS.IDLE is set when ``CTRL.RUN`` is clear and no accepted crossing is in
 flight. A crossing is in flight from its phase 0 cycle up to and including
 cycle 28, so IDLE can rise in cycle 29 of the last accepted crossing at the
-earliest. STATUS.ACCEPTING is set while crossings are accepted.
-STATUS.MBIST_FAIL is the OR of ``MBIST_FAIL_MAP``. ``CROSSINGS`` counts a
-crossing in its phase 0 cycle.
+earliest. STATUS.ACCEPTING is set while crossings are accepted. ACCEPTING and
+REALIGN change at the ``clk`` edge after the one that samples the beat 0 or
+the markers that change them. STATUS.MBIST_FAIL is the OR of
+``MBIST_FAIL_MAP``. The port document gives the edge at which ``CROSSINGS``
+counts (Station links).
 
 Access rules
 ------------
@@ -485,7 +493,7 @@ access at a time. The rules are as follows.
 
 - A write of 1 to ``CTRL.RUN`` returns SLVERR and changes nothing while MBIST
   runs or ``STATUS.TBL_VALID`` is clear. A write of 0 is always taken.
-  Clearing RUN takes effect at the next crossing boundary.
+  Setting and clearing RUN act on crossings by the rule of section Checks.
 - A write of 1 to ``CTRL.TBL_LOADED`` returns SLVERR while MBIST runs.
 - A table read or write returns SLVERR (read data 0) unless the block is idle
   and no MBIST runs. A read of the broadcast alias returns SLVERR.
@@ -494,7 +502,9 @@ access at a time. The rules are as follows.
   value.
 - An MBIST start (from the TAP) is accepted when the block is idle, no MBIST
   runs and no table access is in progress. Otherwise it is refused and
-  ``STATUS.MBIST_REFUSED`` is set.
+  ``STATUS.MBIST_REFUSED`` is set. A table access is in progress from the
+  core cycle in which it is decided to the fourth cycle after it, whether or
+  not its response has been taken.
 - When an AXI access and an MBIST start are decided in the same core cycle,
   the AXI access is decided first and the MBIST start sees its result.
 
@@ -595,8 +605,10 @@ Code    Instruction     Length  Data register
 Capture-DR of MBIST_CTRL loads {GROUP_SELECT held, request pending}. Update-DR
 of MBIST_CTRL with START set raises a start request, with GROUP_SELECT held
 beside it, when CORE_RESET is clear and no request or acknowledge is pending;
-otherwise the update is ignored. GROUP_SELECT bit g includes group g, and 0
-includes every group.
+otherwise the update is ignored. With ``clk`` at 160 MHz, an Update-DR is
+ignored for five ``tck`` cycles after the one that raised a request. An
+Update-DR six or more cycles later is taken. GROUP_SELECT bit g includes
+group g, and 0 includes every group.
 
 Capture-DR of MBIST_STATUS loads the TAP's synchronized copies of the core's
 MBIST done, refused and busy flags and CORE_RESET. FAIL_MAP is loaded only
@@ -606,10 +618,11 @@ set, DONE, REFUSED, BUSY and FAIL_MAP read 0.
 Start handshake
 ---------------
 
-The start request is a four-phase handshake. A TAP reset by TMS alone does
-not clear a pending request, which then completes its handshake. The TAP holds its request until
-it sees the core's acknowledge, then drops it, and the core drops its
-acknowledge once it sees the request low. Either reset clears the request.
+The start request is a four-phase handshake. A TAP reset by TMS alone clears
+neither a pending request nor GROUP_SELECT held, and the request then
+completes its handshake. The TAP holds its request until it sees the core's
+acknowledge, then drops it, and the core drops its acknowledge once it sees
+the request low. Either reset clears the request.
 After either reset the core must see the request low once (it is armed)
 before it takes a rising request, so a request left over from before a reset
 never starts MBIST. The core acknowledges every request, accepted or refused.
@@ -629,7 +642,9 @@ with 0 as all zeros and 1 as all ones, one operation a cycle, 2,560 in all.
 each change of ``A_BIST_EN``. Every read is compared beside its SRAM, and a
 mismatch sets the SRAM's bit in the fail map. At the end ``STATUS.MBIST_BUSY``
 clears and ``STATUS.MBIST_DONE`` sets. The run takes 2,566 cycles from the
-acceptance.
+acceptance. STATUS.MBIST_BUSY sets at the edge that ends the cycle of
+acceptance and reads 1 for 2,565 cycles. MBIST_DONE reads 1 from the next
+cycle.
 
 DFT
 ===
