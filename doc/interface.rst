@@ -156,6 +156,10 @@ GROUP_SELECT bits above ``N_GROUPS``                    Ignored. A select with n
 ``rst_n`` during MBIST                                  MBIST stops, DONE and BUSY read 0, and the tables must be loaded
                                                         again.
 ``trst_n`` during a TAP scan                            The scan is lost and the TAP is in Test-Logic-Reset.
+``trst_n`` while a start request is pending             The request clears in the TAP. The core takes or drops it by the
+                                                        third ``clk`` edge after the one that first samples it, by the
+                                                        rule of the specification's Start handshake. A request that it takes runs on the groups that it
+                                                        selected, or is refused; no other group is touched.
 ``trst_n`` during MBIST                                 MBIST runs to its end. DONE and the fail map can be read from
                                                         the TAP after the reset and over AXI.
 Off-phase markers on a minority of unmasked links       The links concerned fail the marker check. The phase does not

@@ -549,11 +549,12 @@ Reset        Effect
              stay. In the TAP, a flag (``MBIST_STATUS.CORE_RESET``) is set at
              once and released two ``tck`` edges after ``rst_n`` rises; while
              it is set, Update-DR of MBIST_CTRL is ignored, a pending start
-             request is cleared, and the TAP's copies of the MBIST status
-             read 0.
+             request and GROUP_SELECT held are cleared, and the TAP's copies of
+             the MBIST status read 0.
 ``trst_n``   The TAP goes to Test-Logic-Reset with IDCODE in its instruction
-             register, and its start request clears. The core is not affected:
-             a running MBIST completes, and its result stays readable.
+             register, and its start request clears; GROUP_SELECT held stays
+             (see Start handshake). The core is not affected: a running MBIST
+             completes, and its result stays readable.
 ===========  ==================================================================
 
 Minimum lengths
@@ -571,7 +572,7 @@ release the core needs two ``clk`` edges and the AXI logic two more
 ``clk_axi`` edges before the first transfer is accepted.
 
 ``trst_n`` must be held low for at least 2 ``tck`` cycles (100 ns). The TAP's
-registers clear at the assertion, and the two-stage synchronizers that bring
+registers but GROUP_SELECT held clear at the assertion, and the two-stage synchronizers that bring
 the core's acknowledge, done, busy and refused flags into the ``tck`` domain
 are cleared with them and refill within two ``tck`` edges of the release.
 
@@ -603,12 +604,13 @@ Code    Instruction     Length  Data register
 ======  ==============  ======  ================================================
 
 Capture-DR of MBIST_CTRL loads {GROUP_SELECT held, request pending}. Update-DR
-of MBIST_CTRL with START set raises a start request, with GROUP_SELECT held
-beside it, when CORE_RESET is clear and no request or acknowledge is pending;
-otherwise the update is ignored. With ``clk`` at 160 MHz, an Update-DR is
-ignored for five ``tck`` cycles after the one that raised a request. An
-Update-DR six or more cycles later is taken. GROUP_SELECT bit g includes
-group g, and 0 includes every group.
+of MBIST_CTRL with START set raises a start request at the rising ``tck`` edge
+that ends Update-DR, with GROUP_SELECT held beside it, when CORE_RESET is
+clear and no request or acknowledge is pending; otherwise the update is
+ignored. With ``clk`` at 160 MHz, an Update-DR is ignored for five ``tck``
+cycles after the one that raised a request. An Update-DR six or more cycles
+later is taken. GROUP_SELECT bit g includes group g, and 0 includes every
+group.
 
 Capture-DR of MBIST_STATUS loads the TAP's synchronized copies of the core's
 MBIST done, refused and busy flags and CORE_RESET. FAIL_MAP is loaded only
@@ -622,11 +624,29 @@ The start request is a four-phase handshake. A TAP reset by TMS alone clears
 neither a pending request nor GROUP_SELECT held, and the request then
 completes its handshake. The TAP holds its request until it sees the core's
 acknowledge, then drops it, and the core drops its acknowledge once it sees
-the request low. Either reset clears the request.
-After either reset the core must see the request low once (it is armed)
-before it takes a rising request, so a request left over from before a reset
-never starts MBIST. The core acknowledges every request, accepted or refused.
-The group select is held data, qualified by the synchronized request.
+the request low. Either reset clears the request. After the core reset the
+core must see the request low once (it is armed) before it takes a rising
+request, so a request left over from before a core reset never starts MBIST.
+The core acknowledges every request, accepted or refused. The group select is
+held data, qualified by the synchronized request. The TAP changes
+GROUP_SELECT held only when it raises a request, and only the core reset
+clears it.
+
+``trst_n`` clears the request in the TAP at once, but a request that the core
+has already sampled is still on its way through the core's two-stage
+synchronizer. Take e1 as the first ``clk`` edge that samples the raised
+request and e2, e3 as the next two. A request that ``trst_n`` clears before
+e1 never starts MBIST. One that it clears after e2 is taken as if its
+handshake had completed. One that it clears between e1 and e2 is taken,
+unless an AXI access is decided in the cycle that ends at e3, which drops it.
+A request cleared within the synchronizer's sampling window at e1 or e2 may
+end as on either side of that edge. A request that is taken is accepted or
+refused by the access rules like any other, and an accepted one runs on the
+groups that it selected, since ``trst_n`` leaves GROUP_SELECT held. No other
+group is touched. After the release of ``trst_n`` the TAP needs an
+instruction scan before it can raise a new request, which takes far longer
+than the three ``clk`` cycles after e1 in which the core takes or drops the
+old one.
 
 MBIST
 -----

@@ -324,7 +324,9 @@ module msp_axi_csr
     end
   end
 
-  // group select is held by the TAP while its request is high
+  // The TAP changes the group select only when it raises a new request, and
+  // neither trst_n nor a TMS reset clears it, so it holds while a request,
+  // cleared in the TAP or not, can still be taken here.
   assign bist_group_sel = tap_group_sel;
   assign tap_ack        = ack_q;
   assign bist_refused   = refused_q;

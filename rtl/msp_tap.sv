@@ -225,8 +225,12 @@ module msp_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // The group select changes only with a new request, and trst_n leaves it:
+  // the core may still take a request that trst_n has cleared in the TAP, and
+  // then samples this register. The core reset clears it while no request
+  // can be taken.
+  always_ff @(posedge tck or negedge core_running) begin
+    if (!core_running) begin
       group_q <= '0;
     end else if (update_start) begin
       group_q <= dr_q[4:1];

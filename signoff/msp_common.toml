@@ -56,7 +56,7 @@ reason = "the fail map is held once MBIST is done, and Capture-DR loads it only 
 scheme = "qualified"
 from   = ["u_tap.group_q"]
 to     = ["u_mbist.select_q"]
-reason = "the group select is held beside the start request, and the core samples it only on the synchronized request"
+reason = "the TAP changes the group select only when it raises a start request, with no request or acknowledge pending, and after trst_n only once an instruction scan has followed the release, long after the core has taken or dropped a request that trst_n cleared; only the core reset clears it, while the core takes no request; the core samples it only in the cycle in which it takes a synchronized request"
 
 [[crossing]]
 scheme = "other"
