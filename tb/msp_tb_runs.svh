@@ -209,6 +209,18 @@
       end
   endtask
 
+  // Writes back the words that check_tables_loaded reads.
+  task automatic load_checked_words(input int group);
+    int w;
+    for (int t = 0; t < 5; t++)
+      for (int pick = 0; pick < 4; pick++) begin
+        w = written_word(group, t, pick * 7);
+        if (table_written[group][t][w])
+          expect_write(table_address(group, t, w), table_image[group][t][w], 4'hF, OKAY,
+                       $sformatf("group %0d table %0d word %0d written back", group, t, w));
+      end
+  endtask
+
   // --------------------------------------------------------------------------
   // MBIST helpers
   // --------------------------------------------------------------------------
@@ -1625,6 +1637,123 @@
     expect_write(REG_CTRL, CTRL_RUN, 4'hF, SLVERR, {what, ": RUN before TBL_LOADED"});
   endtask
 
+  // --------------------------------------------------------------------------
+  // trst_n against the start handshake
+  // --------------------------------------------------------------------------
+
+  real clk_rise_time = 0.0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  int         trst_started     = 0;
+  int         trst_not_started = 0;
+  logic [3:0] trst_held_select = 4'b0000;
+
+  // e1 is the first clk edge after the rising tck edge that ends Update-DR
+  // and raises the request. The probe asserts trst_n between the falling
+  // edge in Update-DR and that rising edge, which must lose the update.
+  //
+  // trst_n falls offset ns from e1 and is released with TMS high at least
+  // two tck cycles later, which leaves the TAP in Test-Logic-Reset. A
+  // request cleared before e1 must not start MBIST. Any later one must start
+  // it on the selected group alone, since no AXI access is made near the
+  // handshake. Within 0.25 ns of e1 either outcome is accepted.
+  task automatic trst_against_start(input int step, input real offset, input bit probe);
+    logic [3:0]  select;
+    logic [4:0]  captured;
+    logic [31:0] status_before;
+    logic [31:0] status;
+    logic [23:0] tap_status;
+    real         first_edge;
+    int          group;
+    int          update_cycle;
+    int          done_cycle;
+    int          errors_before;
+    bit          started;
+    string       what;
+
+    group  = step % GROUPS;
+    select = 4'(1 << group);
+    what   = probe ? $sformatf("trst_n between the tck edges of Update-DR, group %0d selected", group)
+                   : $sformatf("trst_n %0.2f ns from e1, group %0d selected", offset, group);
+    read_status(status_before);
+
+    fork
+      mbist_ctrl_scan({select, 1'b1}, captured);
+      begin
+        @(tap_update_dr);
+        if (!probe)
+          @(posedge tck);
+        first_edge = clk_rise_time + clk_period;
+        #(first_edge + offset - $realtime);
+        trst_n = 1'b0;
+        tap_ir_current = IR_IDCODE;
+        tap_in_reset_state = 1'b1;
+        wait (!scan_pending);
+        @(negedge tck);
+        #(drive_delay);
+        tms = 1'b1;
+        #(2.0 * tck_period);
+        trst_n = 1'b1;
+      end
+    join
+    update_cycle = tap_update_cycle;
+
+    // select held across trst_n, request cleared
+    if (captured != {trst_held_select, 1'b0})
+      fail($sformatf("%s: MBIST_CTRL captured %05b, expected %05b", what, captured, {trst_held_select, 1'b0}));
+
+    // outcome against e1
+    read_status(status);
+    started = status[ST_BUSY];
+    if (started)
+      trst_started++;
+    else
+      trst_not_started++;
+    if (probe) begin
+      if (started)
+        fail($sformatf("%s: STATUS %08h, the request rose before the tck edge that ends Update-DR", what, status));
+    end else if (started && offset < -0.25)
+      fail($sformatf("%s: STATUS %08h, a request cleared before e1 started MBIST", what, status));
+    else if (!started && offset > 0.25)
+      fail($sformatf("%s: STATUS %08h, a request sampled at e1 did not start MBIST", what, status));
+    if (!probe || started)
+      trst_held_select = select;
+
+    if (started) begin
+      wait_mbist_done(what, done_cycle);
+      if (done_cycle - update_cycle < MBIST_CYCLES || done_cycle - update_cycle > MBIST_CYCLES + 48)
+        fail($sformatf("%s: DONE read %0d core cycles after Update-DR, expected %0d to %0d",
+                       what, done_cycle - update_cycle, MBIST_CYCLES, MBIST_CYCLES + 48));
+      expect_read(REG_STATUS, OKAY, 32'h0000_0021, {what, ", STATUS after MBIST"});
+      expect_read(REG_FAIL_MAP, OKAY, 32'd0, {what, ", MBIST_FAIL_MAP"});
+    end else if (status != status_before) begin
+      fail($sformatf("%s: STATUS %08h without MBIST, expected %08h as before the start", what, status, status_before));
+    end
+
+    // Word 0 of every table is among the words written back, so the zero
+    // check shows that MBIST reached each SRAM of the selected group. A group
+    // that fails its check is written back as well, so that the next step is
+    // judged on its own.
+    for (int g = 0; g < GROUPS; g++) begin
+      errors_before = errors;
+      if (started && g == group)
+        check_tables_zero(g, {what, ", selected group after MBIST"});
+      else
+        check_tables_loaded(g, $sformatf("%s, table word of group %0d", what, g));
+      if ((started && g == group) || errors != errors_before)
+        load_checked_words(g);
+    end
+
+    if (step % 4 == 3) begin
+      mbist_status_scan(tap_status);
+      if (tap_status != 24'(started || status_before[ST_DONE]))
+        fail($sformatf("%s: MBIST_STATUS %06h, expected %06h", what, tap_status,
+                       24'(started || status_before[ST_DONE])));
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] out;
     logic [3:0]  captured_ir;
@@ -1632,6 +1761,14 @@
     logic [4:0]  captured;
     int          seen;
     real         offset;
+
+    // trst_n against e1 in ns: the cycle before it, both sides of e1 and e2
+    // closely, the cycle to e3, then in coarse steps to the end of the
+    // handshake in the TAP. Steps after e1 each cost a whole MBIST.
+    real trst_offset [19] = '{-5.7, -4.1, -2.5, -1.0, -0.4, -0.1,
+                              0.1, 0.4, 3.1, 5.85, 6.15,
+                              6.35, 6.65, 9.4, 12.1,
+                              16.0, 43.0, 100.0, 175.0};
 
     power_on_reset();
     load_case("resets");
@@ -1829,6 +1966,19 @@
     core_reset_pulse(4, 2.2);
     wait_axi_ready();
     expect_no_mbist("rst_n during MBIST");
+
+    // trst_n alone across the start handshake
+    for (int g = 0; g < GROUPS; g++)
+      load_checked_words(g);
+    trst_against_start(0, clk_period / 2.0, 1'b1);
+    for (int step = 1; step <= 19; step++)
+      trst_against_start(step, trst_offset[step - 1], 1'b0);
+    if (trst_started == 0 || trst_not_started == 0)
+      fail($sformatf("trst_n in the start handshake: %0d steps started MBIST and %0d did not, the sweep missed e1",
+                     trst_started, trst_not_started));
+    else
+      note($sformatf("trst_n in the start handshake: %0d steps started MBIST, %0d did not",
+                     trst_started, trst_not_started));
 
     // both resets together at their minimum lengths, in mid-traffic
     apply_config();
