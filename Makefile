@@ -30,7 +30,7 @@ include tools/tools.mk
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 STAGE_DEPS  = flow/settings.tcl flow/open.tcl flow/ties.tcl tools/layout_options.tcl $(CONSTRAINTS)
 
-.PHONY: all ci synth floorplan taps scan pdn place stitch detail cts groute route-crossings route eco final gds handoff reports picture check sim reset-x equiv equiv-final scan-shift scan-shift-broken ci-sources ci-layout ir-map slew-compare signoff clean
+.PHONY: all ci synth floorplan taps scan pdn place stitch detail cts groute route-crossings route eco select-eco final gds handoff reports picture check sim reset-x equiv equiv-final scan-shift scan-shift-broken ci-sources ci-layout ir-map slew-compare signoff clean
 
 all: reports check
 
@@ -38,11 +38,26 @@ all: reports check
 #  Synthesis
 # ------------------------------------------------------------------------------
 
-synth: $(FLOW_DIR)/synth.v
+# The layout starts from the base netlist, synthesized from the RTL of release
+# 2.0: the sources with the ECO patches taken out again. The stage select_eco
+# makes their change in the routed metal. The netlist of the sources as they
+# stand is synthesized beside it for the equivalence proof and the sign-off.
+ECO_PATCHES = eco/group_select/01_rtl.patch
+BASE_DIR    = $(FLOW_DIR)/base
+NETLIST_DIR = $(FLOW_DIR)/netlist
 
-$(FLOW_DIR)/synth.v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+synth: $(FLOW_DIR)/synth.v $(NETLIST_DIR)/synth.v
+
+$(FLOW_DIR)/synth.v: $(RTL_FILES) $(ECO_PATCHES) $(CONSTRAINTS) tools/synth.tcl
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json names none"; exit 1; }
-	$(call run_synthesis,$(FLOW_DIR),$(FLOW_SDC),$(RTL_FILES))
+	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)
+	cp --parents $(RTL_FILES) $(BASE_DIR)
+	$(foreach patch,$(ECO_PATCHES),patch -R -s -p1 -d $(BASE_DIR) < $(patch)$(newline))
+	$(call run_synthesis,$(FLOW_DIR),$(FLOW_SDC),$(addprefix $(BASE_DIR)/,$(RTL_FILES)))
+
+$(NETLIST_DIR)/synth.v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json names none"; exit 1; }
+	$(call run_synthesis,$(NETLIST_DIR),$(FLOW_SDC),$(RTL_FILES))
 
 # ------------------------------------------------------------------------------
 #  Layout stages
@@ -58,6 +73,7 @@ detail:    $(FLOW_DIR)/detail.odb
 cts:       $(FLOW_DIR)/cts.odb
 route:     $(FLOW_DIR)/route.odb
 eco:       $(FLOW_DIR)/eco.odb
+select-eco: $(FLOW_DIR)/select_eco.odb
 final:     $(FLOW_DIR)/final.v
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_plan.tcl flow/cell_counts.tcl $(STAGE_DEPS)
@@ -90,7 +106,10 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl flow/layers.tcl $(STAG
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb flow/eco.tcl flow/layers.tcl $(STAGE_DEPS)
 	$(call run_layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
 
-$(FLOW_DIR)/final.v: $(FLOW_DIR)/eco.odb flow/final.tcl flow/cell_counts.tcl $(STAGE_DEPS)
+$(FLOW_DIR)/select_eco.odb: $(FLOW_DIR)/eco.odb flow/select_eco.tcl $(STAGE_DEPS)
+	$(call run_layout,flow/select_eco.tcl,$(FLOW_DIR)/select_eco.log)
+
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/select_eco.odb flow/final.tcl flow/cell_counts.tcl $(STAGE_DEPS)
 	$(call run_layout,flow/final.tcl,$(FLOW_DIR)/final.log)
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/reports/final_summary.rpt: $(FLOW_DIR)/final.v
@@ -218,8 +237,8 @@ reset-x:
 	@grep -E '^RESET_X (PASS|FAIL)' $(FLOW_DIR)/reset_x/run.log
 	@grep -q '^RESET_X PASS' $(FLOW_DIR)/reset_x/run.log
 
-equiv: $(FLOW_DIR)/synth.v
-	$(call run_equivalence,$(FLOW_DIR)/equiv,$(FLOW_DIR)/synth.v,$(FLOW_DIR)/synth_stages,$(RTL_FILES))
+equiv: $(NETLIST_DIR)/synth.v
+	$(call run_equivalence,$(FLOW_DIR)/equiv,$(NETLIST_DIR)/synth.v,$(NETLIST_DIR)/synth_stages,$(RTL_FILES))
 
 EQUIV_NETLIST ?= $(FLOW_DIR)/final.v
 

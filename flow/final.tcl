@@ -2,7 +2,7 @@
 #  final.tcl  final layout, netlist, parasitics and reports
 # ==============================================================================
 
-set stage_input   eco
+set stage_input   select_eco
 set stage_corners {slow fast}
 set clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]

@@ -2,7 +2,7 @@
 #  layout_slews.tcl  pin slews of a routed stage, as the repair reads them
 # ==============================================================================
 
-set stage_input   [expr {[info exists ::env(SLEW_STAGE)] ? $::env(SLEW_STAGE) : "eco"}]
+set stage_input   [expr {[info exists ::env(SLEW_STAGE)] ? $::env(SLEW_STAGE) : "select_eco"}]
 set stage_corners slow
 set clock_tree_built 1
 source [file join [file dirname [info script]] .. flow open.tcl]

@@ -26,6 +26,18 @@ stage  = "layout"
 reason = "the layout flow swaps the flops for scan flops, stitches the 32 chains and moves the clock gates' test enables to scan_en"
 
 # ------------------------------------------------------------------------------
+#  Group select ECO
+# ------------------------------------------------------------------------------
+
+# The base layout is built and routed from the RTL of release 2.0, and the
+# stage select_eco then moves the reset pins of the four GROUP_SELECT flops
+# from trst_n to the TAP's core reset flag, in metal alone.
+[frozen]
+start  = "$flow/eco.def"
+keep   = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the group select change takes four reset pins from one net to another; no cell is added, moved or resized, and the clock tree, pins and outline stay as routed"
+
+# ------------------------------------------------------------------------------
 #  Clock domain crossings
 # ------------------------------------------------------------------------------
 

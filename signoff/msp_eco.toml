@@ -10,7 +10,7 @@ patience = 4
 flow = "build/flow"
 
 [files]
-synth = "$flow/synth.v"
+synth = "$flow/netlist/synth.v"
 def   = "$flow/final.def"
 gds   = "$flow/final.gds"
 
