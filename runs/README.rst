@@ -868,6 +868,114 @@ figures.
      - 1
      - 0 (router and GDS, main rules)
      - 70.1%
+   * - C19
+     - 215e550, .ci/run in a clean clone with an empty home folder (416 s)
+     - CI, routed; final DEF equal to B7's
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 0 (router)
+     - 70%
+   * - L6
+     - 215e550, make final on a replaced machine (4 min)
+     - final; DEF equal to B7's, byte for byte
+     - 0.000
+     - 0.000
+     - +0.093
+     - 1
+     - 0 (router)
+     - 70%
+   * - L7
+     - working tree of 738251f's RTL, make final (layout B8, laid out anew)
+     - final; 121,967 synthesized cells, set aside for its overflow
+     - 0.000
+     - 0.000
+     - +0.099
+     - 23 (17 edges)
+     - 0 (router)
+     - 69%
+   * - T1
+     - bbd980c's testbench on release 2.0's RTL, resets run
+     - BENCH FAIL, 378 errors: other groups' tables erased after trst_n 0.1 to 12.1 ns past e1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - T2
+     - bbd980c, resets run
+     - BENCH PASS: 13 steps started MBIST on the selected group, 7 did not
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - L8
+     - 7fd283f, make final (B7 and the select ECO onto the core reset flag's net)
+     - final; own checks passed, equiv-final inconclusive on B7's netlist
+     - 0.000
+     - 0.000
+     - +0.093
+     - 1
+     - 0 (router)
+     - 70%
+   * - Q1
+     - 7fd283f, signoff/msp.toml --only frozen,crossings,structure
+     - SIGNOFF PARTIAL, 3 passed; frozen 6 of 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - W15
+     - 7fd283f, make signoff on L8 (stopped)
+     - sign-off FAIL: electrical 19 of 28, fanout 9 on the core reset flag; figures not kept
+     - slack passed
+     - 0.000
+     - slack passed
+     - 1
+     - n/a
+     - 70.1%
+   * - E3
+     - bc1ffb3, make final (B7 and the select ECO through spare_tap89_buf)
+     - final, GDS and hand-off views
+     - 0.000
+     - 0.000
+     - +0.092
+     - 1
+     - 0 (router)
+     - 70%
+   * - Q2
+     - bc1ffb3, signoff/msp.toml --only electrical,frozen,structure
+     - SIGNOFF PARTIAL, 3 passed; electrical 28 of 28
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - W16
+     - bc1ffb3, whole sign-off of E3 with signoff/msp.toml --record
+     - sign-off, all modes and corners, SIGNOFF PASS (31); frozen 0 cells added or moved, 6 nets rerouted
+     - +0.169
+     - 0.000
+     - +0.093
+     - 1
+     - 0 (router and GDS, main rules)
+     - 70.1%
+   * - W17
+     - bc1ffb3, whole sign-off of E3 with signoff/msp_eco.toml --record
+     - sign-off, all modes and corners, SIGNOFF PASS (30); drop 0.765% at the power virus
+     - +0.169
+     - 0.000
+     - +0.093
+     - 1
+     - 0 (router and GDS, main rules)
+     - 70.1%
 
 Records
 =======
@@ -887,3 +995,4 @@ The runs that decided something have a record each:
 - ``011_release_2_0.rst``: the release run REL3 of release 2.0, the kit's extra DRC rules on its GDS (X1), its density (D1), the trace of its clock skew (K1), CI run C13 and the trials O1 to O19 on the global route overflow.
 - ``012_layout_b6.rst``: the route crossings of the middle row, trials O20 to O57 on the global route overflow, the layout runs L1 to L4 and the failed sign-off W9, layout B6 and its whole sign-off runs W10 and W11, trials I1 to I3 (B6 with other stacks), the release run of release 2.0 on B6, and REL4 of the first cut with an empty home folder.
 - ``013_layout_b7.rst``: where trial I2 overflowed, trials J1 to J27 on the stacks and the global route, the drop with Metal4 straps (J11), the failed sign-off W12 and the scan stitching, the draws J28 to J46, layout B7, its whole sign-off runs W13 and W14, and its release run.
+- ``014_group_select_eco.rst``: GROUP_SELECT under ``trst_n``, the testbench sweep (T1, T2), B7 rebuilt (L6), the new layout B8 (L7), the ECO layouts L8 and E3, the failed sign-off W15 and the whole sign-off runs W16 and W17.
