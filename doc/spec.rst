@@ -1096,6 +1096,16 @@ The version field of the IDCODE (bits 31:28) is 3 from release 2.0 and 2 in
 release 1.1, so that a tester can tell a 2.0 part from a 1.1 part. ``ID``
 reads 0x4D53020C in both, because software sees the same function.
 
+After release 2.0 the sources clear GROUP_SELECT held by the core reset
+alone (section Start handshake). The layout of the sources is E3, release
+2.0's B7 with that change made as a metal-only ECO. The build makes B7 from
+release 2.0's RTL, which it gets by taking ``eco/group_select/01_rtl.patch``
+out of the sources, and the stage ``select_eco`` moves the reset pins of the
+four GROUP_SELECT flops from the ``trst_n`` tree to the TAP's core reset
+flag, through the spare buffer ``spare_tap89_buf``. No cell moves, and
+``ID`` and the IDCODE are those of release 2.0, so they do not tell E3 from
+B7.
+
 Two parts of the RTL keep the form that the ECO gave them. Word 11
 (``QUAL_MIN``) is decoded from the held AXI address in the core cycle,
 whereas the other registers are decoded into hit flops on ``clk_axi``. The

@@ -160,4 +160,7 @@ are in the integration notes.
 CI
 ==
 
-CI_TEXT
+``.ci/run`` in a clean clone of b824ffa, with an empty home folder (run
+C20), passed in 541 seconds and rebuilt E3's final DEF byte for byte (the
+same as that of W16 and W17). Its bench, coverage and mutants ran with the
+longer ``resets`` run (mutants 316 s), and the clone stayed clean.

@@ -976,6 +976,15 @@ figures.
      - 1
      - 0 (router and GDS, main rules)
      - 70.1%
+   * - C20
+     - b824ffa, .ci/run in a clean clone with an empty home folder (541 s)
+     - CI, routed; final DEF equal to E3's
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 0 (router)
+     - 70%
 
 Records
 =======
