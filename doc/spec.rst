@@ -552,9 +552,11 @@ Reset        Effect
              request and GROUP_SELECT held are cleared, and the TAP's copies of
              the MBIST status read 0.
 ``trst_n``   The TAP goes to Test-Logic-Reset with IDCODE in its instruction
-             register, and its start request clears; GROUP_SELECT held stays
-             (see Start handshake). The core is not affected: a running MBIST
-             completes, and its result stays readable.
+             register, and its start request clears, while GROUP_SELECT held
+             stays. A request that the core has already sampled may still be
+             taken, and then runs only on the groups that it selected (section
+             Start handshake gives when). The core is not affected otherwise:
+             a running MBIST completes, and its result stays readable.
 ===========  ==================================================================
 
 Minimum lengths
