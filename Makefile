@@ -167,6 +167,27 @@ $(FLOW_DIR)/reports/placed_summary.rpt: $(FLOW_DIR)/detail.odb flow/reports.tcl 
 #  Pictures and floorplan check
 # ------------------------------------------------------------------------------
 
+# The pictures and IR maps are drawn with matplotlib, which the machine's
+# python3 need not have. They run in a virtual environment under build/ that
+# sees python3's own modules (NumPy among them) and takes matplotlib at the
+# version that requirements.txt pins: from python3 when it has that version,
+# otherwise from the package index, into build/ only. The install log is
+# $(PLOT_ENV)/install.log.
+PLOT_ENV    = build/python
+PLOT_PYTHON = $(PLOT_ENV)/bin/python3
+
+.PHONY: plot-env
+plot-env: $(PLOT_ENV)/ready
+
+$(PLOT_ENV)/ready: requirements.txt
+	rm -rf $(PLOT_ENV)
+	python3 -m venv --system-site-packages $(PLOT_ENV)
+	$(PLOT_PYTHON) -m pip install --no-cache-dir --disable-pip-version-check -r requirements.txt \
+	    > $(PLOT_ENV)/install.log 2>&1 \
+	    || { tail -20 $(PLOT_ENV)/install.log; echo "plot-env: matplotlib could not be installed into $(PLOT_ENV) (see README, Requirements)"; exit 1; }
+	$(PLOT_PYTHON) -c "import matplotlib, numpy; print('plot-env: matplotlib', matplotlib.__version__, 'numpy', numpy.__version__)"
+	touch $@
+
 # Pictures are drawn under build/, so that a build leaves the checkout as it
 # was. make doc-images copies them into doc/images, as a step of its own.
 IMAGE_DIR  ?= build/images
@@ -191,9 +212,9 @@ $(IMAGE_DIR)/congestion.png: $(FLOW_DIR)/route.odb scripts/congestion_map.py scr
 	python3 scripts/congestion_map.py $(FLOW_DIR)/groute.def $(FLOW_DIR)/reports/groute_use.tsv \
 	    $(FLOW_DIR)/reports/groute_congestion.rpt $(FLOW_DIR)/reports/groute_summary.rpt $@
 
-$(IMAGE_DIR)/spare_cells.png: $(FLOW_DIR)/final.v scripts/spare_cells_picture.py
+$(IMAGE_DIR)/spare_cells.png: $(FLOW_DIR)/final.v scripts/spare_cells_picture.py | $(PLOT_ENV)/ready
 	@mkdir -p $(IMAGE_DIR)
-	python3 scripts/spare_cells_picture.py --def $(FLOW_DIR)/final.def --out $@ \
+	$(PLOT_PYTHON) scripts/spare_cells_picture.py --def $(FLOW_DIR)/final.def --out $@ \
 	    --table $(FLOW_DIR)/reports/spare_clusters.rpt --rst $(FLOW_DIR)/reports/spare_clusters.rst \
 	    --title "Spare cell clusters of the base layout ($(FLOW_DIR))"
 
@@ -349,12 +370,12 @@ SIGNOFF_ECO_OUT ?= build/signoff/msp_eco
 IR_MAP_SCALE    ?= 14
 
 .PHONY: ir-map
-ir-map:
+ir-map: | $(PLOT_ENV)/ready
 	@mkdir -p $(IMAGE_DIR)
-	python3 scripts/ir_map.py --voltages $(SIGNOFF_OUT)/ir --def $(FLOW_DIR)/final.def \
+	$(PLOT_PYTHON) scripts/ir_map.py --voltages $(SIGNOFF_OUT)/ir --def $(FLOW_DIR)/final.def \
 	    --title "Base layout ($(FLOW_DIR)), workload activity, last whole sign-off of signoff/msp.toml" \
 	    --out-dir $(IMAGE_DIR) --prefix ir_workload --scale-mv $(IR_MAP_SCALE)
-	python3 scripts/ir_map.py --voltages $(SIGNOFF_ECO_OUT)/ir --def $(FLOW_DIR)/final.def \
+	$(PLOT_PYTHON) scripts/ir_map.py --voltages $(SIGNOFF_ECO_OUT)/ir --def $(FLOW_DIR)/final.def \
 	    --title "Base layout ($(FLOW_DIR)), power virus activity, last whole sign-off of signoff/msp_eco.toml" \
 	    --out-dir $(IMAGE_DIR) --prefix ir_virus --scale-mv $(IR_MAP_SCALE)
 
@@ -416,16 +437,20 @@ frame-check: $(FLOW_DIR)/handoff/SHA256SUMS
 # before the first stage so that a missing one stops the run at once. The
 # tools of each step are named in tools/.
 PREREQ_PROGRAMS = $(TOOL_PROGRAMS) signoff openroad klayout python3 patch sha256sum
-PREREQ_MODULES  = numpy matplotlib
+PREREQ_MODULES  = numpy
+PLOT_MODULES    = numpy matplotlib
 
 .PHONY: prereqs
-prereqs:
+prereqs: $(PLOT_ENV)/ready
 	@missing=""; \
 	for program in $(PREREQ_PROGRAMS); do \
 	    command -v $$program > /dev/null || missing="$$missing $$program"; \
 	done; \
 	for module in $(PREREQ_MODULES); do \
 	    python3 -c "import $$module" 2> /dev/null || missing="$$missing python3-module:$$module"; \
+	done; \
+	for module in $(PLOT_MODULES); do \
+	    $(PLOT_PYTHON) -c "import $$module" 2> /dev/null || missing="$$missing $(PLOT_ENV)-module:$$module"; \
 	done; \
 	for variable in PDK_ROOT FLOW_HOME PYTHON_EXE; do \
 	    [ -n "$$(printenv $$variable)" ] || missing="$$missing environment:$$variable"; \

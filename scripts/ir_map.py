@@ -18,7 +18,7 @@ try:
     import matplotlib.pyplot as plt
     from matplotlib.patches import Rectangle
 except ImportError:
-    sys.exit("ir_map: matplotlib is missing for this interpreter (python3 -m pip install matplotlib)")
+    sys.exit("ir_map: matplotlib is missing for this interpreter (make plot-env installs it under build/; see README, Requirements)")
 
 COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 SRAM_LEF = "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"

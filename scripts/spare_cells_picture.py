@@ -55,7 +55,7 @@ def main():
         import matplotlib.pyplot as plt
         from matplotlib.patches import Rectangle
     except ImportError:
-        sys.exit("spare_cells_picture: matplotlib is missing for this interpreter (python3 -m pip install matplotlib)")
+        sys.exit("spare_cells_picture: matplotlib is missing for this interpreter (make plot-env installs it under build/; see README, Requirements)")
 
     die, cells = read_def(args.def_path)
     clusters = collections.defaultdict(list)
