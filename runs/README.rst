@@ -985,6 +985,24 @@ figures.
      - 1
      - 0 (router)
      - 70%
+   * - W18
+     - 3df57d1, make signoff in a clean clone with an empty home folder, python3 without matplotlib; signoff/msp.toml --record
+     - sign-off, all modes and corners, SIGNOFF PASS (31); figures and final DEF equal to W16's
+     - +0.169
+     - 0.000
+     - +0.093
+     - 1
+     - 0 (router and GDS, main rules)
+     - 70.1%
+   * - W19
+     - 3df57d1, the same make signoff, signoff/msp_eco.toml --record
+     - sign-off, all modes and corners, SIGNOFF PASS (30); drop 0.765% at the power virus, equal to W17's
+     - +0.169
+     - 0.000
+     - +0.093
+     - 1
+     - 0 (router and GDS, main rules)
+     - 70.1%
 
 Records
 =======
@@ -1005,3 +1023,4 @@ The runs that decided something have a record each:
 - ``012_layout_b6.rst``: the route crossings of the middle row, trials O20 to O57 on the global route overflow, the layout runs L1 to L4 and the failed sign-off W9, layout B6 and its whole sign-off runs W10 and W11, trials I1 to I3 (B6 with other stacks), the release run of release 2.0 on B6, and REL4 of the first cut with an empty home folder.
 - ``013_layout_b7.rst``: where trial I2 overflowed, trials J1 to J27 on the stacks and the global route, the drop with Metal4 straps (J11), the failed sign-off W12 and the scan stitching, the draws J28 to J46, layout B7, its whole sign-off runs W13 and W14, and its release run.
 - ``014_group_select_eco.rst``: GROUP_SELECT under ``trst_n``, the testbench sweep (T1, T2), B7 rebuilt (L6), the new layout B8 (L7), the ECO layouts L8 and E3, the failed sign-off W15 and the whole sign-off runs W16 and W17.
+- ``015_plot_environment.rst``: ``make signoff`` on a machine whose ``python3`` lacks matplotlib, with the pictures' environment ``build/python``, and the whole sign-off runs W18 and W19 from a clean checkout.
