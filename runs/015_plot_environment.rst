@@ -57,3 +57,10 @@ Final DEF                   E3's                E3's, byte for byte
 clean. The pending check listed the 1 track of global route overflow, as
 in W16 and W17; E3 stays not signed off for it. The IR maps and the
 spare-cell picture were drawn in the environment.
+
+CI
+==
+
+``.ci/run`` in a clean clone of 61023a1, with an empty home folder (run
+C21), passed in 518 seconds and rebuilt E3's final DEF byte for byte; the
+clone stayed clean. It made no picture environment.

@@ -1003,6 +1003,15 @@ figures.
      - 1
      - 0 (router and GDS, main rules)
      - 70.1%
+   * - C21
+     - 61023a1, .ci/run in a clean clone with an empty home folder (518 s)
+     - CI, routed; final DEF equal to E3's
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 0 (router)
+     - 70%
 
 Records
 =======
